@@ -58,6 +58,48 @@ not yet run on the slice. The locking of unchanged cells around legalization
 (attempt 3) was taken out again, since it did not lower the count and a
 whole-level route does not need it.
 
+Whole-level route
+-----------------
+
+Attempt 4 ran the stage as it now stands: the repair above, then every
+signal wire removed and the whole slice routed again from the updated
+guides, with fill in first, for 20 iterations (85 minutes on 8 threads,
+beside the top's ECO run). The route converged like the main route, but
+ended higher:
+
+=========  ======  =====  =====  ===  ===  ===  ===  ====
+Iteration  0       1      2      3    5    10   15   last
+=========  ======  =====  =====  ===  ===  ===  ===  ====
+Main       24,146  3,473  2,412  224  102  27   18   11 (64th)
+ECO        31,106  5,520  3,960  354  133  82   45   68 (20th)
+=========  ======  =====  =====  ===  ===  ===  ===  ====
+
+All 68 markers (41 M4 shorts, 21 M6 spacing and shorts) lie at SRAMs
+inside the slice's M6 band: 60 at the bottom heap pair
+``u_heap.g_memory[7]``, one at ``g_memory[6].u_right`` and a cluster of one
+net (``_001262_``) over ``u_store.u_run_b``. The final database of this
+route, extracted and timed in a scratch folder with the flow's final and
+report scripts, gave:
+
+==============================  ================  ===================
+Figure                          8_route.odb       9_eco.odb, attempt 4
+==============================  ================  ===================
+Setup at SS                     -113.8 ps,        -90.9 ps,
+                                TNS -21.4 ns      TNS -36.6 ns
+Hold at SS, TT, FF              -13.2, -21.0,     +25.5, +13.5, +5.2 ps
+                                -26.2 ps
+Router markers                  11                68
+==============================  ================  ===================
+
+Hold was repaired, but the new route lost the setup repair and more: the
+repair had reached -54.8 ps on the old wires. The ECO session's global
+route ran without the routing stage's layer adjustments (M2 0.6, M3 0.45,
+M4 0.2, M5 and M6 0.15), which a new session does not carry. That is the
+one setting in which its guides were made differently from the main
+route's, and the likely cause of both the higher count and the lost slack,
+though the guides were not compared. The stage now sets them before the
+incremental route (attempt 5).
+
 Result
 ------
 

@@ -65,9 +65,7 @@ foreach net [$block getNets] {
     set_dont_touch [get_nets [$net getName]]
   }
 }
-# The incremental global route needs the routing stage's layer adjustments,
-# which a new session does not have. Without them the slice's ECO route
-# ended at 68 markers after 20 iterations, where the main route had 11.
+# layer adjustments of the routing stage, which a new session does not carry
 set adjustments [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}}]
 foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

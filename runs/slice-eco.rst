@@ -98,7 +98,13 @@ M4 0.2, M5 and M6 0.15), which a new session does not carry. That is the
 one setting in which its guides were made differently from the main
 route's, and the likely cause of both the higher count and the lost slack,
 though the guides were not compared. The stage now sets them before the
-incremental route (attempt 5).
+incremental route. Attempt 5 ran so on the slice and matched attempt 4
+marker for marker through half of its first iteration (6,060 at 50%), so
+the adjustments did not change the slice's guides, and it was stopped there.
+The difference from the main route lies in the repaired placement (328 hold
+buffers, 41 clones and 240 resized cells) and in the guides of the nets the
+incremental route made again, and every marker stands at an SRAM inside the
+M6 band, as in the main route (see the record of the SRAM pin edges).
 
 Result
 ------

@@ -15,11 +15,11 @@ slice_report_env :=
 top_report_env := BLOCK_LIBS=$(slice)/periyar_slice_ss.lib
 slice_report_views :=
 top_report_views := $(slice)/periyar_slice_ss.lib $(slice)/periyar_slice_tt.lib $(slice)/periyar_slice_ff.lib
-# The slice's ECO route met hundreds of thousands of markers a third into its
-# first iteration in three attempts (run record of the slice ECO), so the
-# slice's final database is its routed one.
+# The ECO stage's whole-level route ends far above the main route's count
+# on both levels (run record of the slice ECO), so each level's final
+# database is its routed one, without repair after routing.
 slice_routed := 8_route.odb
-top_routed := 9_eco.odb
+top_routed := 8_route.odb
 
 gds_lefs := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \

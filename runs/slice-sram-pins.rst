@@ -91,3 +91,58 @@ not found within this run; the SRAMs' M4 obstruction and the supply stripes
 at these two SRAMs are the first place to look. The scripted ECO stage that
 follows routes the changed nets again, and its count is in the slice's
 sign-off run.
+
+Cause at the SRAMs inside the band
+----------------------------------
+
+The last markers were traced on copies of ``7_groute.odb``, ``8_route.odb``
+and the ECO's ``9_eco.odb``, with three global-route trials in scratch
+sessions (``flow/route.tcl`` unchanged, the base reproducing
+``7_groute.guide`` byte for byte). No detailed route was run with a fix.
+
+Over an SRAM inside the band the slice has no horizontal layer. Both SRAM
+LEFs obstruct M2 and M4 over the whole macro, and the band obstructs every
+legal M6 track, so only M5 is open and it runs vertically. The power grid
+script, however, counts a track as taken by a supply strap when it clears
+the strap by the M6 minimum spacing (32 nm), while the spacing table asks
+72 nm beside a 0.288 um strap. The 140 tracks beside and between the strap
+pairs of the band therefore stay unobstructed, although no signal can use
+them. The global router counts one of them as free in 9 of the 12 strap
+pairs (3,439 units of M6 capacity) and routes nets that cross a band SRAM
+on them. The detailed router cannot follow such a guide: it puts the wire on
+M6 24 to 40 nm from a strap (the spacing markers) or runs it on M4 across
+the SRAM's obstruction and supply stripes (the M4 shorts). This accounts for
+8 of the 11 markers of the main route and 54 of the 68 of the ECO route.
+The two sign-off shorts (``net964`` and ``_048492_``) are on two of those
+nets. The rest, 3 and 14, lie on SRAM pin edges, where a channel net on M5
+over the pins can step down only to M4 inside the band. For that part the
+evidence is a count of nets (23 foreign nets along the pin edge on M3
+inside the band against 1 to 13 at the other pairs), not a trial.
+
+The same spacing rule affects the band that the top uses: 17 of the 836
+tracks that ``m6_band.txt`` reports free lie 32 to 71 nm from a strap, so
+the band holds 819 legal tracks (32.7% of 2,506), 17 short of a third.
+About 1.3 um more depth restores 836. Whether the top's route used those
+tracks was not checked.
+
+==========================  =========  ====================  ==================
+Global-route trial          Overflow   M6 guides over band   Setup WNS at
+                                       SRAMs                 global route
+==========================  =========  ====================  ==================
+base                        0          8                     -139.5 ps
+no M6 capacity in the band  0          0                     -230.9 ps
+no M6 capacity over the     46 (M4),   not written
+band SRAMs only             stopped
+==========================  =========  ====================  ==================
+
+Taking the band's M6 capacity away clears the false guides but costs
+setup, mainly on combiner nets that must then go round run store B, which
+the combiner straddles (197 nets cross or detour round run store B inside
+the band, against 1 at run store A above it). The fix therefore has two
+parts, both for the next build of the slice: the grid script obstructs every
+track within 72 nm of a strap and grows the band until 836 legal tracks are
+free, and the floorplan lifts run store B and opens the gap between the
+bottom two heap pairs, as the record of the slice's setup describes, so
+that fewer nets must cross an SRAM inside the band. The bottom heap pair
+cannot leave the band: a column of four at 30.24 um would end at 183 um,
+above the core's top at 159.3 um.

@@ -1,6 +1,5 @@
 # Timing repair on the routed database, with parasitics extracted from its
-# own wires. The global route is updated for the nets whose pins were added,
-# resized or moved, and the detailed route is made again from the guides.
+# own wires, then a new global and detailed route of the whole level.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 
@@ -23,19 +22,12 @@ foreach corner {ss ff} {
 report_worst_slack -max
 report_worst_slack -min
 
-# cells as routed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # clock balance across the levels
 # The tree stage balances the top's registers to the slices' with placement
 # estimates, and the routed top clock came out about 70 ps later. The delay
 # chains are trimmed here by whole buffers, with the routed arrivals, so
 # that the top's boundary registers meet the slices' registers at SS. axi_clk
 # follows clk by the same count.
-set rerouted {}
 if {[info exists ::env(SLICE_CLOCK_SS)]} {
   set gates [block_gates $::env(BLACKBOXES)]
   set slice_late [expr {[gate_arrival $gates arrival_max_rise] + [slice_arrival $::env(SLICE_CLOCK_SS) late]}]
@@ -45,32 +37,23 @@ if {[info exists ::env(SLICE_CLOCK_SS)]} {
   set top_early [mean_arrival clk arrival_min_rise $boundary]
   puts [format "clk registers: top %.1f ps, slices %.1f ps at SS; top %.1f ps, slices %.1f ps at FF" \
     $top_late $slice_late $top_early $slice_early]
-  lassign [trim_chain clk_delay [expr {$top_late - $slice_late}]] removed nets
-  lappend rerouted {*}$nets
+  lassign [trim_chain clk_delay [expr {$top_late - $slice_late}]] removed
   if {[info exists ::env(BALANCE_CLOCKS)]} {
     lassign $::env(BALANCE_CLOCKS) follower leader
     set lead [expr {[mean_arrival $follower] - ([mean_arrival $leader] - $removed)}]
-    lassign [trim_chain ${follower}_delay $lead] - nets
-    lappend rerouted {*}$nets
+    trim_chain ${follower}_delay $lead
   }
 }
 
 # repair
 # The clock nets are not touched by repair, since a rerouted leaf net moved
-# its flops' arrivals by tens of picoseconds in an earlier trial. Their
-# wires are made again from their unchanged guides.
+# its flops' arrivals by tens of picoseconds in an earlier trial.
 remove_fillers
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     set_dont_touch [get_nets [$net getName]]
   }
 }
-# layer adjustments of the routing stage, which a new session does not carry
-set adjustments [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}}]
-foreach {layer adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3 -skip_pin_swap
 # Hold inside a slice reads a few picoseconds worse in flat timing than in
@@ -78,41 +61,13 @@ repair_timing -setup -setup_margin 3 -skip_pin_swap
 repair_timing -hold -hold_margin 8
 
 detailed_placement
+check_placement -verbose
 
-# nets to route again
-set changed {}
-foreach net $rerouted {
-  dict set changed [$net getName] $net
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets routed again: [dict size $changed]"
-# Without a bound the incremental route of the top, which keeps a little
-# overflow, had not ended after 35 minutes.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion
-
-# The detailed router works from the guides alone. Routing only the changed
-# nets around the kept wires met 124,035 to 867,892 markers a third into
-# its first iteration on the slice and 256,275 on a trial top, so every
-# signal wire goes, and fill goes in first as in the main route. The route
-# stops after ECO_ROUTE_ITERATIONS, since the main route's last markers held
-# from its 19th iteration to its 64th.
+# route again
+# The level is routed again from a new global route with the routing stage's
+# settings. An incremental global route of the changed nets, followed by a
+# detailed route from its guides, began at twice the main route's markers on
+# both levels and ended far above them (run record of the slice ECO).
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -124,7 +79,17 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "signal wires removed for the route: $destroyed"
+puts "signal wires removed: $destroyed"
+
+set adjustments [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}}]
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_args [expr {[info exists ::env(GROUTE_ARGS)] ? $::env(GROUTE_ARGS) : {-congestion_iterations 50}}]
+global_route {*}$congestion_args -verbose \
+  -congestion_report_file $out_dir/reports/eco_congestion.rpt
+
 source $::env(FLOW_DIR)/fill.tcl
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -drc_report_iter_step 10 -verbose 1
 write_db $out_dir/9_eco.odb

@@ -298,8 +298,8 @@ def run(command, log, timeout):
 
 
 def compile_bench(out, sources, args):
-    command = ["iverilog", "-g2012", "-s", "accept_netlist_tb", "-I", str(out), "-o", str(out / "accept.vvp"),
-               BENCH] + sources + args.models + [args.cells]
+    command = ["iverilog", "-g2012", "-s", "accept_netlist_tb", "-I", str(out), "-I", str(Path(BENCH).parent),
+               "-o", str(out / "accept.vvp"), BENCH] + sources + args.models + [args.cells]
     status, seconds = run(command, out / "compile.log", args.compile_timeout)
     errors = [line for line in (out / "compile.log").read_text().splitlines()
               if re.search(r"\berror\b|syntax|I give up|sorry", line, re.IGNORECASE)]

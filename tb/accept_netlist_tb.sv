@@ -2,11 +2,7 @@
 
 module accept_netlist_tb;
 
-  localparam real PERIOD_NS = 1.176;
   localparam int CASE_WORDS = 1 << 16;
-  localparam int MAX_TILE = 2048;
-  localparam int MAX_STEPS = 15;
-  localparam int MAX_RESULT = 1024;
   localparam int WAKE_RESET_CYCLES = 16;
   localparam int RAIL_DELAY_CYCLES = 4;
   localparam int RAIL_OFF_CYCLES = 200;
@@ -14,152 +10,11 @@ module accept_netlist_tb;
   localparam int BIST_CYCLES_MIN = 2560;
   localparam int BIST_CYCLES_MAX = 2620;
 
-  localparam logic [11:0] ID = 12'h000;
-  localparam logic [11:0] CONTROL = 12'h004;
-  localparam logic [11:0] CONFIG = 12'h008;
-  localparam logic [11:0] STATUS = 12'h00C;
-  localparam logic [11:0] EVENTS = 12'h010;
-  localparam logic [11:0] IRQ_ENABLE = 12'h014;
-  localparam logic [11:0] ERROR = 12'h018;
-  localparam logic [11:0] STEP_CYCLES = 12'h01C;
-  localparam logic [11:0] BIST_FAIL0 = 12'h020;
-  localparam logic [11:0] BIST_FAIL1 = 12'h024;
+  `include "bench_registers.svh"
 
-  localparam logic [31:0] ID_VALUE = 32'h5053_4152;
-  localparam logic [31:0] START = 32'h1;
-  localparam logic [31:0] BIST_START = 32'h4;
-  localparam logic [31:0] EVENT_DONE = 32'h01;
-  localparam logic [31:0] EVENT_BIST_DONE = 32'h04;
-  localparam logic [31:0] EVENT_ERROR = 32'h10;
-  localparam logic [31:0] ERROR_START_OFF = 32'h040;
-  localparam logic [31:0] STATUS_SLICES_OFF = 32'h04;
-  localparam logic [31:0] STATUS_LINK_UP = 32'h08;
   localparam logic [31:0] IRQ_MASK = 32'h13;
 
-  localparam logic [63:0] FILLER = 64'hFFFF_FFF0_7F80_0001;
-
-  // clocks and resets
-  logic clk;
-  logic axi_clk;
-  logic rst_n;
-  logic axi_rst_n;
-
-  // ports
-  logic [3:0] tile_in_valid;
-  logic [3:0] tile_in_ready;
-  logic [255:0] tile_in_data;
-  logic [3:0] tile_in_last;
-  logic [3:0] tile_in_empty;
-  logic [3:0] tile_out_valid;
-  logic [3:0] tile_out_ready;
-  logic [255:0] tile_out_data;
-  logic [3:0] tile_out_last;
-  logic [3:0] tile_out_empty;
-  logic nic_tx_valid;
-  logic [127:0] nic_tx_data;
-  logic [1:0] nic_tx_keep;
-  logic nic_tx_last;
-  logic [3:0] nic_tx_step;
-  logic nic_tx_credit;
-  logic nic_rx_valid;
-  logic [127:0] nic_rx_data;
-  logic [1:0] nic_rx_keep;
-  logic nic_rx_last;
-  logic [3:0] nic_rx_step;
-  logic nic_rx_credit;
-  logic [3:0] nic_rx_credit_step;
-  logic nic_link_up;
-  logic s_axi_awvalid;
-  logic s_axi_awready;
-  logic [11:0] s_axi_awaddr;
-  logic s_axi_wvalid;
-  logic s_axi_wready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0] s_axi_wstrb;
-  logic s_axi_bvalid;
-  logic s_axi_bready;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_arvalid;
-  logic s_axi_arready;
-  logic [11:0] s_axi_araddr;
-  logic s_axi_rvalid;
-  logic s_axi_rready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0] s_axi_rresp;
-  logic irq;
-  logic pm_off_req;
-  logic pm_off_ack;
-  logic [17:0] scan_out;
-
-  periyar_top dut (
-    .clk(clk),
-    .axi_clk(axi_clk),
-    .rst_n(rst_n),
-    .axi_rst_n(axi_rst_n),
-    .tile_in_valid(tile_in_valid),
-    .tile_in_ready(tile_in_ready),
-    .tile_in_data(tile_in_data),
-    .tile_in_last(tile_in_last),
-    .tile_in_empty(tile_in_empty),
-    .tile_out_valid(tile_out_valid),
-    .tile_out_ready(tile_out_ready),
-    .tile_out_data(tile_out_data),
-    .tile_out_last(tile_out_last),
-    .tile_out_empty(tile_out_empty),
-    .nic_tx_valid(nic_tx_valid),
-    .nic_tx_data(nic_tx_data),
-    .nic_tx_keep(nic_tx_keep),
-    .nic_tx_last(nic_tx_last),
-    .nic_tx_step(nic_tx_step),
-    .nic_tx_credit(nic_tx_credit),
-    .nic_rx_valid(nic_rx_valid),
-    .nic_rx_data(nic_rx_data),
-    .nic_rx_keep(nic_rx_keep),
-    .nic_rx_last(nic_rx_last),
-    .nic_rx_step(nic_rx_step),
-    .nic_rx_credit(nic_rx_credit),
-    .nic_rx_credit_step(nic_rx_credit_step),
-    .nic_link_up(nic_link_up),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awprot(3'b0),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arprot(3'b0),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .irq(irq),
-    .pm_off_req(pm_off_req),
-    .pm_off_ack(pm_off_ack),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(18'b0),
-    .scan_out(scan_out)
-  );
-
-  // clocks from one time base
-  initial begin
-    clk = 1'b0;
-    axi_clk = 1'b0;
-    forever begin
-      #(PERIOD_NS / 2.0);
-      clk = 1'b1;
-      axi_clk = !axi_clk;
-      #(PERIOD_NS / 2.0);
-      clk = 1'b0;
-    end
-  end
+  `include "bench_top.svh"
 
   // run state
   int cycle;
@@ -429,26 +284,9 @@ module accept_netlist_tb;
     previous_ack = pm_off_ack;
   end
 
-  // job record
-  logic [63:0] case_words [CASE_WORDS];
-  int case_pointer;
-  int case_count;
-  int job_count;
-  int jobs_loaded;
+  `include "bench_cases.svh"
 
-  int job_k;
-  int job_steps;
-  logic [31:0] job_error;
-  int tile_count [4];
-  bit tile_empty_end [4];
-  int tile_delay [4];
-  logic [63:0] tile_entries [4 * MAX_TILE];
-  int partner_count [MAX_STEPS * 4];
-  logic [63:0] partner_entries [MAX_STEPS * 4 * 256];
-  int transmit_count [MAX_STEPS * 4];
-  logic [63:0] transmit_entries [MAX_STEPS * 4 * 256];
-  int result_count;
-  logic [63:0] result_entries [MAX_RESULT];
+  int case_count;
 
   task automatic read_cases(input string path);
     int file;
@@ -471,45 +309,6 @@ module accept_netlist_tb;
     case_pointer = 1;
     if (job_count == 0)
       give_up({"no jobs in ", path});
-  endtask
-
-  function automatic logic [63:0] next_word();
-    next_word = case_words[case_pointer];
-    case_pointer++;
-  endfunction
-
-  task automatic load_job();
-    logic [63:0] word;
-    if (jobs_loaded >= job_count)
-      give_up("case file has no job left");
-    word = next_word();
-    job_k = int'(word[7:0]);
-    job_steps = int'(word[11:8]);
-    job_error = next_word() & 32'h1FF;
-    for (int t = 0; t < 4; t++) begin
-      word = next_word();
-      tile_count[t] = int'(word[15:0]);
-      tile_empty_end[t] = word[16];
-      tile_delay[t] = int'(word[47:32]);
-      for (int i = 0; i < tile_count[t]; i++)
-        tile_entries[t * MAX_TILE + i] = next_word();
-    end
-    for (int s = 0; s < job_steps; s++)
-      for (int slice = 0; slice < 4; slice++) begin
-        partner_count[s * 4 + slice] = int'(next_word());
-        for (int i = 0; i < partner_count[s * 4 + slice]; i++)
-          partner_entries[(s * 4 + slice) * 256 + i] = next_word();
-      end
-    for (int s = 0; s < job_steps; s++)
-      for (int slice = 0; slice < 4; slice++) begin
-        transmit_count[s * 4 + slice] = int'(next_word());
-        for (int i = 0; i < transmit_count[s * 4 + slice]; i++)
-          transmit_entries[(s * 4 + slice) * 256 + i] = next_word();
-      end
-    result_count = int'(next_word());
-    for (int i = 0; i < result_count; i++)
-      result_entries[i] = next_word();
-    jobs_loaded++;
   endtask
 
   // tile sources and sinks, nic partner
@@ -567,12 +366,6 @@ module accept_netlist_tb;
     return sink_done[0] && sink_done[1] && sink_done[2] && sink_done[3];
   endfunction
 
-  function automatic logic [63:0] tile_beat_data(int t, int beat);
-    if (beat < tile_count[t])
-      return tile_entries[t * MAX_TILE + beat];
-    return FILLER | 64'(t);
-  endfunction
-
   // inputs change away from the rising edge
   always @(negedge clk) begin
     for (int t = 0; t < 4; t++) begin
@@ -594,31 +387,11 @@ module accept_netlist_tb;
   end
 
   task automatic drive_receive();
-    int count;
-    int first;
-    int list;
     rx_driven = 1'b0;
     nic_rx_valid = 1'b0;
     if (!nic_armed || nic_link_up !== 1'b1 || rx_step >= job_steps || rx_credits == 0)
       return;
-    list = rx_step * 4 + rx_slice;
-    count = partner_count[list];
-    first = 2 * rx_beat;
-    nic_rx_valid = 1'b1;
-    nic_rx_step = 4'(rx_step);
-    nic_rx_data = {FILLER, FILLER};
-    if (count == 0) begin
-      nic_rx_keep = 2'b00;
-      nic_rx_last = 1'b1;
-    end else begin
-      nic_rx_data[63:0] = partner_entries[list * 256 + first];
-      nic_rx_keep = 2'b01;
-      if (first + 1 < count) begin
-        nic_rx_data[127:64] = partner_entries[list * 256 + first + 1];
-        nic_rx_keep = 2'b11;
-      end
-      nic_rx_last = first + 2 >= count;
-    end
+    offer_partner_beat(rx_step, rx_slice, rx_beat);
     rx_driven = 1'b1;
   endtask
 
@@ -716,7 +489,6 @@ module accept_netlist_tb;
   task automatic check_transmit_beat();
     int count;
     int first;
-    int list;
     logic [1:0] keep;
     logic last;
     if (nic_tx_valid !== 1'b1) begin
@@ -734,8 +506,7 @@ module accept_netlist_tb;
     if (nic_tx_step !== 4'(tx_step))
       fail($sformatf("nic_tx_step is %0d, expected %0d", nic_tx_step, tx_step));
 
-    list = tx_step * 4 + tx_slice;
-    count = transmit_count[list];
+    count = transmit_count[tx_step][tx_slice];
     first = 2 * tx_beat;
     if (count == 0) begin
       keep = 2'b00;
@@ -747,12 +518,12 @@ module accept_netlist_tb;
     if (nic_tx_keep !== keep || nic_tx_last !== last)
       fail($sformatf("step %0d slice %0d beat %0d: keep %b last %b, expected keep %b last %b",
                      tx_step, tx_slice, tx_beat, nic_tx_keep, nic_tx_last, keep, last));
-    if (keep[0] && nic_tx_data[63:0] !== transmit_entries[list * 256 + first])
+    if (keep[0] && nic_tx_data[63:0] !== transmit_entries[tx_step][tx_slice][first])
       fail($sformatf("step %0d slice %0d entry %0d is %016h, expected %016h", tx_step, tx_slice, first,
-                     nic_tx_data[63:0], transmit_entries[list * 256 + first]));
-    if (keep[1] && nic_tx_data[127:64] !== transmit_entries[list * 256 + first + 1])
+                     nic_tx_data[63:0], transmit_entries[tx_step][tx_slice][first]));
+    if (keep[1] && nic_tx_data[127:64] !== transmit_entries[tx_step][tx_slice][first + 1])
       fail($sformatf("step %0d slice %0d entry %0d is %016h, expected %016h", tx_step, tx_slice, first + 1,
-                     nic_tx_data[127:64], transmit_entries[list * 256 + first + 1]));
+                     nic_tx_data[127:64], transmit_entries[tx_step][tx_slice][first + 1]));
 
     tx_total++;
     tx_beat++;
@@ -810,7 +581,7 @@ module accept_netlist_tb;
     s_axi_bready = 1'b0;
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, input logic [1:0] response = 2'b00);
     int waited;
     @(negedge clk);
     s_axi_araddr = address;
@@ -833,33 +604,10 @@ module accept_netlist_tb;
         give_up($sformatf("no read data from 0x%03h", address));
     end while (s_axi_rvalid !== 1'b1);
     data = s_axi_rdata;
-    if (s_axi_rresp !== 2'b00)
+    if (s_axi_rresp !== response)
       fail($sformatf("read of 0x%03h: rresp %b", address, s_axi_rresp));
     @(negedge clk);
     s_axi_rready = 1'b0;
-  endtask
-
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
-                                 input logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] data;
-    axi_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register 0x%03h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
-  endtask
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(negedge clk);
-  endtask
-
-  task automatic wait_irq(int limit);
-    int waited;
-    waited = 0;
-    while (irq !== 1'b1) begin
-      @(negedge clk);
-      waited++;
-      if (waited > limit)
-        give_up("timed out waiting for irq");
-    end
   endtask
 
   // jobs
@@ -916,17 +664,6 @@ module accept_netlist_tb;
       waited++;
       if (waited > 2000)
         give_up($sformatf("slices did not come up (pm_off_ack %b, nic_link_up %b)", pm_off_ack, nic_link_up));
-    end
-  endtask
-
-  task automatic wait_power_off();
-    int waited;
-    waited = 0;
-    while (pm_off_ack !== 1'b1) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 20000)
-        give_up("pm_off_ack did not rise");
     end
   endtask
 
@@ -1022,29 +759,7 @@ module accept_netlist_tb;
   initial begin
     string path;
 
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    pm_off_req = 1'b0;
-    tile_in_valid = '0;
-    tile_in_data = '0;
-    tile_in_last = '0;
-    tile_in_empty = '0;
-    tile_out_ready = '0;
-    nic_tx_credit = 1'b0;
-    nic_rx_valid = 1'b0;
-    nic_rx_data = '0;
-    nic_rx_keep = '0;
-    nic_rx_last = 1'b0;
-    nic_rx_step = '0;
-    s_axi_awvalid = 1'b0;
-    s_axi_awaddr = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_bready = 1'b0;
-    s_axi_arvalid = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_rready = 1'b0;
+    reset_inputs();
     cycle = 0;
     failures = 0;
     checking = 1'b0;

@@ -2,182 +2,13 @@
 
 module periyar_tb;
 
-  localparam int MAX_TILE = 2048;
-  localparam int MAX_STEPS = 15;
-  localparam int MAX_RESULT = 1024;
   localparam int CASE_WORDS = 1 << 17;
   localparam int RX_CREDITS_PER_STEP = 512;
   localparam int BIST_CYCLES_MAX = 2620;
-
-  localparam logic [11:0] ID = 12'h000;
-  localparam logic [11:0] CONTROL = 12'h004;
-  localparam logic [11:0] CONFIG = 12'h008;
-  localparam logic [11:0] STATUS = 12'h00C;
-  localparam logic [11:0] EVENTS = 12'h010;
-  localparam logic [11:0] IRQ_ENABLE = 12'h014;
-  localparam logic [11:0] ERROR = 12'h018;
-  localparam logic [11:0] STEP_CYCLES = 12'h01C;
-  localparam logic [11:0] BIST_FAIL0 = 12'h020;
-  localparam logic [11:0] BIST_FAIL1 = 12'h024;
   localparam logic [11:0] UNMAPPED = 12'h100;
 
-  localparam logic [31:0] START = 32'h1;
-  localparam logic [31:0] ABORT = 32'h2;
-  localparam logic [31:0] BIST_START = 32'h4;
-
-  localparam logic [31:0] EVENT_DONE = 32'h01;
-  localparam logic [31:0] EVENT_ABORTED = 32'h02;
-  localparam logic [31:0] EVENT_BIST_DONE = 32'h04;
-  localparam logic [31:0] EVENT_CORE_RESET = 32'h08;
-  localparam logic [31:0] EVENT_ERROR = 32'h10;
-
-  localparam logic [31:0] ERROR_RX_STEP = 32'h010;
-  localparam logic [31:0] ERROR_RX_OVERFLOW = 32'h020;
-  localparam logic [31:0] ERROR_START_OFF = 32'h040;
-  localparam logic [31:0] ERROR_START_BUSY = 32'h080;
-  localparam logic [31:0] ERROR_BAD_CONFIG = 32'h100;
-
-  localparam logic [31:0] STATUS_BUSY = 32'h01;
-  localparam logic [31:0] STATUS_BIST_BUSY = 32'h02;
-  localparam logic [31:0] STATUS_SLICES_OFF = 32'h04;
-  localparam logic [31:0] STATUS_LINK_UP = 32'h08;
-
-  localparam logic [63:0] FILLER = 64'hFFFF_FFF0_7F80_0001;
-
-  // clocks and resets
-  logic clk;
-  logic axi_clk;
-  logic rst_n;
-  logic axi_rst_n;
-  real period_ns;
-
-  // tile ports
-  logic [3:0] tile_in_valid;
-  logic [3:0] tile_in_ready;
-  logic [255:0] tile_in_data;
-  logic [3:0] tile_in_last;
-  logic [3:0] tile_in_empty;
-  logic [3:0] tile_out_valid;
-  logic [3:0] tile_out_ready;
-  logic [255:0] tile_out_data;
-  logic [3:0] tile_out_last;
-  logic [3:0] tile_out_empty;
-
-  // nic ports
-  logic nic_tx_valid;
-  logic [127:0] nic_tx_data;
-  logic [1:0] nic_tx_keep;
-  logic nic_tx_last;
-  logic [3:0] nic_tx_step;
-  logic nic_tx_credit;
-  logic nic_rx_valid;
-  logic [127:0] nic_rx_data;
-  logic [1:0] nic_rx_keep;
-  logic nic_rx_last;
-  logic [3:0] nic_rx_step;
-  logic nic_rx_credit;
-  logic [3:0] nic_rx_credit_step;
-  logic nic_link_up;
-
-  // axi4-lite, power, interrupt, test
-  logic s_axi_awvalid;
-  logic s_axi_awready;
-  logic [11:0] s_axi_awaddr;
-  logic [2:0] s_axi_awprot;
-  logic s_axi_wvalid;
-  logic s_axi_wready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0] s_axi_wstrb;
-  logic s_axi_bvalid;
-  logic s_axi_bready;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_arvalid;
-  logic s_axi_arready;
-  logic [11:0] s_axi_araddr;
-  logic [2:0] s_axi_arprot;
-  logic s_axi_rvalid;
-  logic s_axi_rready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0] s_axi_rresp;
-  logic irq;
-  logic pm_off_req;
-  logic pm_off_ack;
-  logic test_mode;
-  logic scan_en;
-  logic [17:0] scan_in;
-  logic [17:0] scan_out;
-
-  periyar_top dut (
-    .clk(clk),
-    .axi_clk(axi_clk),
-    .rst_n(rst_n),
-    .axi_rst_n(axi_rst_n),
-    .tile_in_valid(tile_in_valid),
-    .tile_in_ready(tile_in_ready),
-    .tile_in_data(tile_in_data),
-    .tile_in_last(tile_in_last),
-    .tile_in_empty(tile_in_empty),
-    .tile_out_valid(tile_out_valid),
-    .tile_out_ready(tile_out_ready),
-    .tile_out_data(tile_out_data),
-    .tile_out_last(tile_out_last),
-    .tile_out_empty(tile_out_empty),
-    .nic_tx_valid(nic_tx_valid),
-    .nic_tx_data(nic_tx_data),
-    .nic_tx_keep(nic_tx_keep),
-    .nic_tx_last(nic_tx_last),
-    .nic_tx_step(nic_tx_step),
-    .nic_tx_credit(nic_tx_credit),
-    .nic_rx_valid(nic_rx_valid),
-    .nic_rx_data(nic_rx_data),
-    .nic_rx_keep(nic_rx_keep),
-    .nic_rx_last(nic_rx_last),
-    .nic_rx_step(nic_rx_step),
-    .nic_rx_credit(nic_rx_credit),
-    .nic_rx_credit_step(nic_rx_credit_step),
-    .nic_link_up(nic_link_up),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awprot(s_axi_awprot),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arprot(s_axi_arprot),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .irq(irq),
-    .pm_off_req(pm_off_req),
-    .pm_off_ack(pm_off_ack),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
-
-  // clocks from one time base
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.176;
-    clk = 1'b0;
-    axi_clk = 1'b0;
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      axi_clk = !axi_clk;
-      #(period_ns / 2.0);
-      clk = 1'b0;
-    end
-  end
+  `include "bench_registers.svh"
+  `include "bench_top.svh"
 
   // run state
   string test_name;
@@ -214,66 +45,7 @@ module periyar_tb;
     $finish;
   endtask
 
-  // job record
-  logic [63:0] case_words [CASE_WORDS];
-  int case_pointer;
-  int job_count;
-  int jobs_loaded;
-
-  int job_k;
-  int job_steps;
-  logic [31:0] job_error;
-  int tile_count [4];
-  bit tile_empty_end [4];
-  int tile_delay [4];
-  logic [63:0] tile_entries [4][MAX_TILE];
-  int partner_count [MAX_STEPS][4];
-  logic [63:0] partner_entries [MAX_STEPS][4][256];
-  int transmit_count [MAX_STEPS][4];
-  logic [63:0] transmit_entries [MAX_STEPS][4][256];
-  int result_count;
-  logic [63:0] result_entries [MAX_RESULT];
-
-  function automatic logic [63:0] next_word();
-    next_word = case_words[case_pointer];
-    case_pointer++;
-  endfunction
-
-  task automatic load_job();
-    logic [63:0] word;
-    if (jobs_loaded >= job_count) begin
-      fail("case file has no job left");
-      $finish;
-    end
-    word = next_word();
-    job_k = int'(word[7:0]);
-    job_steps = int'(word[11:8]);
-    job_error = next_word() & 32'h1FF;
-    for (int t = 0; t < 4; t++) begin
-      word = next_word();
-      tile_count[t] = int'(word[15:0]);
-      tile_empty_end[t] = word[16];
-      tile_delay[t] = int'(word[47:32]);
-      for (int i = 0; i < tile_count[t]; i++)
-        tile_entries[t][i] = next_word();
-    end
-    for (int s = 0; s < job_steps; s++)
-      for (int slice = 0; slice < 4; slice++) begin
-        partner_count[s][slice] = int'(next_word());
-        for (int i = 0; i < partner_count[s][slice]; i++)
-          partner_entries[s][slice][i] = next_word();
-      end
-    for (int s = 0; s < job_steps; s++)
-      for (int slice = 0; slice < 4; slice++) begin
-        transmit_count[s][slice] = int'(next_word());
-        for (int i = 0; i < transmit_count[s][slice]; i++)
-          transmit_entries[s][slice][i] = next_word();
-      end
-    result_count = int'(next_word());
-    for (int i = 0; i < result_count; i++)
-      result_entries[i] = next_word();
-    jobs_loaded++;
-  endtask
+  `include "bench_cases.svh"
 
   // port behaviour knobs
   int tile_in_rate [4];
@@ -380,12 +152,6 @@ module periyar_tb;
     rx_inject = INJECT_NONE;
   endtask
 
-  function automatic logic [63:0] tile_beat_data(int t, int beat);
-    if (beat < tile_count[t])
-      return tile_entries[t][beat];
-    return FILLER | 64'(t);
-  endfunction
-
   // input drivers, away from the rising edge
   always @(negedge clk) begin
     for (int t = 0; t < 4; t++) begin
@@ -418,8 +184,6 @@ module periyar_tb;
   end
 
   task automatic drive_receive();
-    int count;
-    int first;
     rx_driven = RX_NONE;
     nic_rx_valid = 1'b0;
     if (!nic_armed || !nic_link_up)
@@ -450,23 +214,7 @@ module periyar_tb;
     if (rx_hold || rx_step >= job_steps || rx_credits == 0 || !chance(rx_rate))
       return;
 
-    count = partner_count[rx_step][rx_slice];
-    first = 2 * rx_beat;
-    nic_rx_valid = 1'b1;
-    nic_rx_step = 4'(rx_step);
-    nic_rx_data = {FILLER, FILLER};
-    if (count == 0) begin
-      nic_rx_keep = 2'b00;
-      nic_rx_last = 1'b1;
-    end else begin
-      nic_rx_data[63:0] = partner_entries[rx_step][rx_slice][first];
-      nic_rx_keep = 2'b01;
-      if (first + 1 < count) begin
-        nic_rx_data[127:64] = partner_entries[rx_step][rx_slice][first + 1];
-        nic_rx_keep = 2'b11;
-      end
-      nic_rx_last = first + 2 >= count;
-    end
+    offer_partner_beat(rx_step, rx_slice, rx_beat);
     rx_driven = RX_NORMAL;
   endtask
 
@@ -830,19 +578,7 @@ module periyar_tb;
     s_axi_rready = 1'b0;
   endtask
 
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
-                                 input logic [31:0] mask = 32'hFFFF_FFFF, input logic [1:0] response = 2'b00);
-    logic [31:0] data;
-    axi_read(address, data, response);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register 0x%03h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
-  endtask
-
   // waiting
-  task automatic wait_cycles(int count);
-    repeat (count) @(negedge clk);
-  endtask
-
   task automatic wait_power_on();
     int waited;
     pm_off_req = 1'b0;
@@ -856,17 +592,6 @@ module periyar_tb;
     @(negedge clk);
   endtask
 
-  task automatic wait_power_off();
-    int waited;
-    waited = 0;
-    while (pm_off_ack !== 1'b1) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 20000)
-        give_up("pm_off_ack did not rise");
-    end
-  endtask
-
   task automatic hold_slices_off(int cycles, string cause);
     for (int waited = 0; waited < cycles; waited++) begin
       @(negedge clk);
@@ -874,17 +599,6 @@ module periyar_tb;
         fail({"pm_off_ack fell after ", cause, " while pm_off_req is high"});
         return;
       end
-    end
-  endtask
-
-  task automatic wait_irq(int limit);
-    int waited;
-    waited = 0;
-    while (irq !== 1'b1) begin
-      @(negedge clk);
-      waited++;
-      if (waited > limit)
-        give_up("timed out waiting for irq");
     end
   endtask
 
@@ -1205,7 +919,7 @@ module periyar_tb;
     end
     core_reset_now();
     release_core_reset(10);
-    expect_register(ID, 32'h5053_4152);
+    expect_register(ID, ID_VALUE);
     expect_register(CONFIG, 32'(job_steps << 8 | job_k), 32'hFFF);
     expect_register(IRQ_ENABLE, 32'h3);
     expect_register(EVENTS, EVENT_CORE_RESET);
@@ -1293,7 +1007,7 @@ module periyar_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     release_core_reset(2);
-    expect_register(ID, 32'h5053_4152);
+    expect_register(ID, ID_VALUE);
     expect_register(EVENTS, 32'h0);
     expect_register(ERROR, 32'h0);
     wait_power_on();
@@ -1418,7 +1132,7 @@ module periyar_tb;
       fail("nic_link_up fell with the slices");
 
     // registers while off
-    expect_register(ID, 32'h5053_4152);
+    expect_register(ID, ID_VALUE);
     expect_register(CONTROL, 32'h0);
     expect_register(CONFIG, 32'(job_steps << 8 | job_k));
     expect_register(STATUS, STATUS_SLICES_OFF, STATUS_BUSY | STATUS_BIST_BUSY | STATUS_SLICES_OFF);
@@ -1692,34 +1406,7 @@ module periyar_tb;
   initial begin
     string path;
 
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    pm_off_req = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    tile_in_valid = '0;
-    tile_in_data = '0;
-    tile_in_last = '0;
-    tile_in_empty = '0;
-    tile_out_ready = '0;
-    nic_tx_credit = 1'b0;
-    nic_rx_valid = 1'b0;
-    nic_rx_data = '0;
-    nic_rx_keep = '0;
-    nic_rx_last = 1'b0;
-    nic_rx_step = '0;
-    s_axi_awvalid = 1'b0;
-    s_axi_awaddr = '0;
-    s_axi_awprot = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_bready = 1'b0;
-    s_axi_arvalid = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_arprot = '0;
-    s_axi_rready = 1'b0;
+    reset_inputs();
     cycle = 0;
     failures = 0;
     checking = 1'b0;
@@ -1766,7 +1453,7 @@ module periyar_tb;
     core_release_cycle = cycle;
     wait_power_on();
     check_link_delay();
-    expect_register(ID, 32'h5053_4152);
+    expect_register(ID, ID_VALUE);
     expect_register(CONFIG, 32'h0000_00FF);
     expect_register(STATUS, STATUS_LINK_UP, 32'hFF);
     axi_write(IRQ_ENABLE, 32'h3);

@@ -132,7 +132,7 @@ stands in `signoff/pending`, a row each, with its figure.
 | --- | --- |
 | `doc/` | the specification (plan.rst), the ports and registers (interface.rst), the review tables (design_review.rst), the flow (flow.rst) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/`, `top/`, and the UPF |
-| `tb/` | the top-level testbench and the behavioural SRAM models |
+| `tb/` | the top-level testbench with its shared include files (`bench_*.svh`), the acceptance, reset and scan benches, and the behavioural SRAM models |
 | `model/` | the Python reference model, the case generator and the Murphi model of the exchange protocol |
 | `tests/cases/` | bench inputs and expected results, written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |

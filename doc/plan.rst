@@ -334,7 +334,8 @@ meet the slices' registers on the mean at SS, using the routed slice's own
 register arrival. On the routed top the chain is trimmed again by whole
 buffers. Only the path from the port to the gates' buffer is common to both
 levels, so the 5% clock derate acts on the rest, and the skew between the
-levels is budgeted at 100 ps in the slice port budgets. A slice clock gate is
+levels is budgeted at 100 ps in the slice port budgets (see Skew between the
+levels below). A slice clock gate is
 closed while the slices are off and open through the 16 reset cycles of the
 power-on sequence. In test mode every gate is open.
 
@@ -350,6 +351,40 @@ In ``shift`` the tester drives ``clk`` and ``axi_clk`` at 10 ns. Chains 0 to 15
 stay inside their slices, chain 16 holds the top's ``clk`` registers and chain
 17 its ``axi_clk`` registers. The reset synchronizer flops are left off the
 chains.
+
+Skew between the levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A path across a slice pin is launched and captured by registers whose clock
+paths part at the clock port's buffer. With insertion delays L_s to the
+slice registers and L_t to the top's boundary registers, the 5% derate
+alone charges 0.05 (L_s + L_t) to every such path. To that come the offset
+between the two means after balancing and the spread of single registers
+about their mean. Flat timing of the final databases of runs slice-route-2 and
+top-route-2 (both netlists with
+their own parasitics, ``func``) gave these arrivals at the boundary
+registers, in ps:
+
+=========================================  ==============  ==============
+Figure                                     SS              FF
+=========================================  ==============  ==============
+Slice boundary registers, mean (range)     532 to 549      299 to 311
+                                           (517 to 561)    (290 to 316)
+Top boundary registers, mean (range)       570 (551 to     296 (281 to
+                                           625)            331)
+Derate on the parted paths, 0.05 (L_s +    55              30
+L_t)
+Top mean less slice mean                   +21 to +38      -3 to -15
+=========================================  ==============  ==============
+
+The derate and the offset of the means take 76 to 93 ps of the 100 ps at
+SS in the worst direction, which leaves little for the spread, so the
+budget is judged on the paths themselves. In the same flat sessions every
+path through a slice pin met setup at SS by at least 80.9 ps (``u_slice_3``
+``peer_ready`` to the top's ``peer_data`` register) and hold at FF by at
+least 12.8 ps (the top's ``peer_data`` register into ``u_slice_3``). The
+offset at SS is what the ECO stage's trim of the delay chain removes, by
+whole buffers of about 20 ps.
 
 Sizes and margins
 -----------------

@@ -360,10 +360,9 @@ paths part at the clock port's buffer. With insertion delays L_s to the
 slice registers and L_t to the top's boundary registers, the 5% derate
 alone charges 0.05 (L_s + L_t) to every such path. To that come the offset
 between the two means after balancing and the spread of single registers
-about their mean. Flat timing of the final databases of runs slice-route-2 and
-top-route-2 (both netlists with
-their own parasitics, ``func``) gave these arrivals at the boundary
-registers, in ps:
+about their mean. Flat timing of the final databases of runs slice-route-2
+and top-route-2 (both netlists with their own parasitics, ``func``) gave
+these arrivals at the boundary registers, in ps:
 
 =========================================  ==============  ==============
 Figure                                     SS              FF

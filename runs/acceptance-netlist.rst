@@ -168,13 +168,65 @@ The synthesized netlists have none. The filter was tried on a copy of the
 slice netlist with four such instances added, which it left out, and with a
 cell of unknown name driving a net, on which it failed.
 
+Final netlists
+--------------
+
+Both simulations ran again on the final netlists (``6_final.v`` of run
+slice-route-2 and of the top's routed database of run top-route-2, without
+repair after routing), with the benches of commit dfd3ded, from a clean
+checkout whose build folder linked to the built databases.
+
+=====================  ==========================================  ======
+Run                    Result                                      Cycles
+=====================  ==========================================  ======
+``bist_clean``         BIST_FAIL 00000000 00000000, pass           2,572
+``bist_slice_fault``   BIST_FAIL 08000000 00000000, pass           2,572
+``bist_peer_fault``    BIST_FAIL 00000000 00000100, pass           2,572
+``power_cycle``        fail, ``scan_out`` unknown in 3 cycles      4,509
+=====================  ==========================================  ======
+
+The power cycle fails on the final netlists::
+
+    rail on at cycle 1497
+    pm_off_req lowered at cycle 1507
+    ACCEPT FAIL cycle 1526: scan_out unknown while the slices are off or in their power-on reset
+    power on 2: clamps open at cycle 1526 after 16 clocked reset cycles, reset released at 1527, pm_off_ack fell at 1529
+    ...
+    unknown: scan_out in 3 cycles, first in cycle 1526
+
+Everything else in the run passed: the clamps closed and opened in order,
+no other top output was unknown with the slices off, the registers read
+back their values after the power cycle, and the job after it returned 534
+entries that match the model. In the synthesized netlists each slice's
+``scan_out`` is tied low, so it was never unknown. In the final netlists it
+is the output of the chain's last flop, which holds data and has no reset,
+so it is unknown from the rail's return until the flop is first loaded. The
+top passes the slices' chain outputs to its ``scan_out`` ports through the
+clamps alone, not gated by ``test_mode`` (``test_control``), so when the
+clamps open in the last cycle of the power-on reset, the unknown reaches a
+top output in functional mode. The implementation plan says that
+``test_mode`` connects the scan ports to the chains, so this is a design
+fault, found by this test. The fix is in the RTL of the top (``scan_out``
+gated by ``test_mode``), which needs the top to be built again from
+synthesis. It stands in ``signoff/pending`` until then, and the run stays
+in the acceptance targets as a miss.
+
+The bad-netlist runs (``make power-cycle-mutants``) were not repeated on the
+final netlists, since the clean netlist fails.
+
+The sign-off's ``gatesim`` check also runs the bench's ``bist`` and
+``memory_fault`` runs (three random starts and all ones) on each level's
+final netlist: at the top with the slices as their RTL, and at the slice
+with ``u_slice_0`` as the netlist inside the top's RTL, as its own help
+states. It passed at both levels (24 of 24 items in the top's run of this
+pass). It never puts the four slice netlists and the top's netlist in one
+simulation, which the acceptance runs do.
+
 Not checked
 -----------
 
-- The final netlists, with their scan flops, clock and hold buffers and the
-  360 isolation cells. In the synthesized top the clamps are merged into the
-  slice output logic, so what held the top's outputs known here was that
-  merged logic, not the isolation cells.
+- The final netlists' hold buffers added by a repair after routing, since
+  neither level's final database has one in this pass.
 - Always-on cells that take a slice output ahead of its clamp. In a
   logic simulation their unknown output is still masked by the clamp after
   them, so only the structural isolation check shows them.
@@ -191,4 +243,5 @@ Not checked
 - BIST detects the models' stuck read bits in two SRAMs. Coupling and
   address faults, and the kit's own SRAM models, are not tried.
 
-No design fault was found.
+On the synthesized netlists no design fault was found. On the final
+netlists the power cycle found one (above).

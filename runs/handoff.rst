@@ -169,6 +169,53 @@ that depend on the slices' current as void::
     FAIL  the top's run drew 0.0 mW from VDD_SW, against 324.8 mW for four slices at the
           81.2 mW of the slice's own run, so its drop at the slice pins leaves their current out
 
+Runs on the routed databases of this pass
+-----------------------------------------
+
+Both runs read the final databases that the sign-off judged in this pass:
+the slice of run slice-route-2 and the top of run top-route-2, each from
+its routed database without repair after routing.
+
+``make handoff`` (run handoff-2, MANIFEST from commit 76ad2ac) wrote every
+view of the list above, with these sizes in bytes: GDS of the merged die
+146,316,182, of the top without its slices 41,927,208, of the slice
+104,320,012; netlists 4,835,380 (top) and 13,446,103 (slice); SPEF
+47,499,749 (top) and 119,955,279 (slice); Liberty of the top 798,747,
+795,480 and 794,436 (SS, TT, FF).
+
+``make upf-check`` (run upf-check-2) gave ``upf check: 0 failed``. The 360
+isolation cells (``AND2x2_ASAP7_75t_L``) end the dependence on the slice
+outputs while the enable is asserted, none of the 1,502 register, block and
+port inputs that the outputs reach follows them then, no always-on cell
+takes a slice output ahead of its clamp, every clamp passes its output when
+released, and neither level has a retention cell. The check judges the
+clamps while asserted and released. It does not judge the order of the
+clamp release and the slice reset, where the power-cycle simulation found
+``scan_out`` unknown (record of the acceptance runs).
+
+``make ir-sum`` (run ir-sum-2) read the top's sign-off run of this pass
+(its IR check passed at 1.85%, 12.97 mV) and the slice's sign-off run of
+run slice-route-2, and gave ``ir sum: 0 failed``. Drop at 1.25 times the
+workload's power, scaled from the sign-off runs at the workload's power,
+against 3% of 0.7 V:
+
+============================  =====  =======  =====  =====  ===========================
+Rail                          Top    Slice    Sum    Limit  Worst nodes
+============================  =====  =======  =====  =====  ===========================
+VDD_SW to the slices' VDD     2.32%  0.32%    2.64%  3%     top at u_slice_0 (86.9,
+                                                            87.5); slice at a cell
+VDD to the top's cells        1.22%           1.22%  3%     top wire5233
+VSS from the slices           2.18%  0.36%    2.54%  3%     top at u_slice_2 (278.6,
+                                                            87.1); slice at a cell
+VSS from the top's cells      0.73%           0.73%  3%     top clkbuf_4_13__f_clk
+============================  =====  =======  =====  =====  ===========================
+
+The top's figure at a slice is the drop at the node on which the solver
+hangs that slice's whole current, so it overstates the drop at the slice's
+M6 pins. The maps of each rail, written by ``scripts/ir_sum.py``, are
+``runs/ir_sum_VDD_SW.png``, ``runs/ir_sum_VDD.png`` and
+``runs/ir_sum_VSS.png``.
+
 Not done
 --------
 

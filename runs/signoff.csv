@@ -13,16 +13,16 @@ periyar_slice,synth_cells,68319
 periyar_slice,timed_endpoints,49772
 periyar_slice,wire_length_um,532520
 periyar_top,bench_exchange_cycles,1670
-periyar_top,cell_area_um2,3187.52
+periyar_top,cell_area_um2,3300.55
 periyar_top,core_area_um2,123145
 periyar_top,die_area_um2,124666
 periyar_top,excepted_endpoints,36
 periyar_top,exceptions,10
-periyar_top,hold_slack_ns,-0.042296
+periyar_top,hold_slack_ns,-0.064085
 periyar_top,max_delays_ns,1.176
 periyar_top,period_ns,1.176
-periyar_top,power_mw,22.1025
-periyar_top,setup_slack_ns,-0.207764
-periyar_top,synth_cells,18794
-periyar_top,timed_endpoints,32455
-periyar_top,wire_length_um,435682
+periyar_top,power_mw,346.731
+periyar_top,setup_slack_ns,-0.007179
+periyar_top,synth_cells,18732
+periyar_top,timed_endpoints,32401
+periyar_top,wire_length_um,413734

@@ -31,7 +31,43 @@ with ``--record`` on the corrected rows, in 2,429 s::
 ``signoff/pending`` with the figures above. The run wrote its 13 figures to
 ``runs/signoff.csv``.
 
-The top has no sign-off run in this pass.
+The top's run of this pass (run top-route-2, final database from the
+routed ``8_route.odb`` without repair after routing, on the final slice
+views; routed with the flow of commit 645a43a, final database and GDS made
+at commit 9bce606) ran in full with ``--record`` in 4,269 s,
+while other runs shared the machine::
+
+    SIGNOFF FAIL periyar_top (not signed off): 21 passed; failed: macros,
+    lvs; open: routing, drc, slack, clocks, electrical, levels
+
+``macros`` and ``lvs`` passed every item of their own and failed only on
+their pending rows, which were then removed: the macro views agree on the
+final slice LEF, and LVS traced every pin of the top's GDS to its net, with
+the slices checked to their pins. The open checks:
+
+=============  ===============================================================
+Check          Figure
+=============  ===============================================================
+routing        2 M6 spacing markers at the east slices' west edge (x 198.41 um)
+drc            M6.W.2 1,073 and M9.W.5 26 in the top's power grid, 6 M4 bends
+               and 6 M6 spacing inside the slice copies (259 of 1,295 windows)
+slack          setup -7.2 ps at SS on ``nic_link_up``; hold -64.1, -54.2 and
+               -48.5 ps at SS, TT and FF, from ``axi_clk`` registers into the
+               job control
+clocks         83.1 ps of slew at TT on 1 of 4,067 clock pins
+               (``u_axi_regs.araddr_q[7]_reg/CLK``)
+electrical     186 slew pins at SS (worst 420 ps), 22 at TT, 18 at FF
+levels         the slice has no passing run
+=============  ===============================================================
+
+Passed: lock, placement, size, structure, design, equiv, grid, parasitics,
+bench (16 of 16), corners, crossings, coverage, power (346.7 mW with each
+slice at 81.13 mW of its own run), gatesim (24 of 24), rtl, exceptions,
+constrained, sdc, ir (1.85%, 12.97 mV against 2.1%), mutants and goals. The
+run read the benches while they were being moved into shared include files
+(commit dfd3ded); the bench, coverage and mutant results of the split
+benches, run apart, equal those of the old ones. Its 14 figures are in
+``runs/signoff.csv``. The run was not repeated on the corrected rows.
 
 First pass
 ----------

@@ -79,3 +79,47 @@ does not exist; it was run once with a missing slice LEF and did. Before
 that check, a relative LEF path was resolved from the DEF's folder, the
 slice macro came in as a dummy cell, and the mirrored slices were placed
 wrongly in the top's GDS, which the sign-off's LVS found.
+
+On the final databases of this pass
+-----------------------------------
+
+``make own-checks`` ran on the final databases of runs slice-route-2 and
+top-route-2, each from its routed database without repair after routing
+(flow of commit 9bce606):
+
+=========================  ========================================================================
+Check                      Result
+=========================  ========================================================================
+``flat-timing``            FAIL. Setup -113.8 ps at SS in func (inside the slices, their own
+                           miss) and -7.2 ps in slices_off (``nic_link_up``); hold -64.1 ps at
+                           SS in all three modes and -48.5 ps at FF (the top's own miss).
+                           Setup at FF +229.6 ps, in shift +1,302.6 ps at SS. No endpoint is
+                           unconstrained and every loaded driver has parasitics. Every path
+                           through a slice pin met setup at SS by at least 80.9 ps and hold at FF
+                           by at least 12.8 ps (scratch sessions with the check's own loading).
+``plan-targets``           FAIL on one item: the skew across the pins of ``u_slice_0`` at SS is
+                           103.4 ps against 100 ps (top boundary registers 551.1 to 625.2 ps,
+                           slice 521.8 to 548.6 ps). The other slices 79.9 to 93.9 ps, all four
+                           32.4 to 38.2 ps at FF (211.7 to 234.0 and 112.9 to 130.9 ps before).
+``scan-flush-slice``       PASS, 4 chains of 3,003 flops, 12,012 scan flops
+``scan-flush-top``         FAIL. The top's chains 16 and 17 flush, but all 16 slice chains read
+                           1,154 to 1,216 of 4,793 bits wrong from the first bit out
+``reset-x``, ``-slice``,   PASS on the top's RTL, the slice netlist and both netlists together: 20
+``-netlist``               top outputs and 10 slice outputs known from the fourth cycle
+=========================  ========================================================================
+
+The scan flush found a fault in the top's flow. The isolation cells that
+``flow/periyar_top/isolation.tcl`` puts at every slice output take their
+enable from the QN of ``clamp_enable_reg`` alone. In the RTL the slices'
+clamp enable is ``clamp_enable & ~test_mode`` (``test_control``), so
+``test_mode`` opens the clamps for scan. In ``shift`` the register is itself
+on chain 16 and shifts data, so the isolation cells close the slices'
+chain outputs whenever its bit says clamped, about half the time, and
+about a quarter of the bits come out wrong. The fix is an enable that
+holds the RTL's term (the QN of the register or ``test_mode``), which needs
+the top built again from its floorplan. The project's UPF check did not
+see it, because it judges the clamps released by the register alone with
+``test_mode`` at 0: that is a weakness of the check, listed with it. The
+plan-target check passes the slice's M6 band on a count of 836 free tracks,
+17 of which lie within 72 nm of a strap (record of the SRAM pin edges),
+which it does not see either.

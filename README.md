@@ -15,74 +15,91 @@ The routed slice (LEF orientation R0, spine edge east): heap logic in red
 with its eight register-file SRAMs in two columns, merge tree in blue, run
 store SRAMs in the middle, combiner in orange, fill, decap and unnamed repair
 cells in grey. Picture from `scripts/layout_picture.py` on `6_final.odb` of
-run slice-route-2 (commit ef1db6c). The pictures of the first full pass are
-in `runs/top_final.png`, `runs/slice_place.png` and `runs/top_place.png`.
+run slice-route-2 (commit ef1db6c). The routed top of run top-route-2 is in
+`runs/top_final.png` (commit 9bce606), and the placement pictures of the
+first full pass in `runs/slice_place.png` and `runs/top_place.png`.
 
 ## Status
 
-The design is **not signed off**. This pass rebuilt the slice from synthesis
-to GDS and ran `signoff run` on it (databases of commit ef1db6c, final run
-with `--record` at 1997b39: SIGNOFF OPEN, 23 checks passed). The top was rebuilt to
-global and detailed routing with trial slice views (runs top-t5 to top-t7)
-to settle its floorplan, ports and clocking, and then on the final slice
-views (run top-route-2), which was routed (2 router markers) and timed
-ahead of its ECO stage when these figures were taken, so the top has no
-sign-off run in this pass. Every miss stands in `signoff/pending` with its
-figure. The RTL is frozen (see below).
+The design is **not signed off**. Both levels were built from synthesis to
+GDS and judged by `signoff run` on their routed databases: the slice in run
+slice-route-2 (databases of commit ef1db6c, `SIGNOFF OPEN`, 23 checks
+passed) and the top on the final slice views in run top-route-2 (routed with
+the flow of 645a43a, final database and GDS at 9bce606, 21 checks passed,
+and `macros` and `lvs` failing only on rows then removed). Neither level's
+final database has a repair after routing, because the scripted ECO stage's
+route has not yet given a usable database. Every miss stands in
+`signoff/pending` with its figure and cause. The figures below come from
+those runs unless a row says otherwise.
 
-Closed in this pass: the slice's routing at the SRAM pin edges (16,199
-router markers to 11, LVS 115 shorts to 2), the slice's IR drop (0.26% VDD,
-0.29% VSS against 0.3%), the slice's `rtl` and `drc` checks, the top built
-on the final slice views (the make flow orders the levels), the top's global
-route (822 overflows to 194 on the final views, 98 in a trial), the port buffers at their pins,
-`test_mode` buffered, isolation gates at every slice output, and the
-acceptance simulations (power cycle and BIST, on the synthesized netlists).
+Closed so far: the slice's IR drop, `rtl` and `drc` checks and its routing
+at the SRAM pin edges down to one SRAM pair; the top built on the final
+slice views, its global route (822 to 194 overflows), its port timing
+(-207.8 to -7.2 ps), `test_mode` buffered, isolation cells at every slice
+output, and its IR drop (1.85% of 2.1%); the skew between the levels on
+every boundary path in flat timing; the acceptance BIST on the final
+netlists; the IR sum of both levels (2.64% of 3% on `VDD_SW`); the UPF
+check and `make handoff` on the final databases.
 
-Open:
+Open, with the cause found for each and the fix that needs the levels built
+again (records in `runs/`):
 
-- slice timing. Setup -113.8 ps at SS (834 endpoints) and hold -26.2 ps at
-  FF on the routed slice, with 355 pins over the slew limit at SS. The
-  scripted ECO stage repaired setup to -54.8 ps and hold to +8.0 ps, but its
-  route of the changed nets met over 100,000 router markers in three
-  attempts, so the final slice has no repair (`runs/slice-eco.rst`). The
-  stage now routes the whole level again from its guides, which has not yet
-  run.
-- slice routing: 15 markers and 2 shorts at the bottom heap SRAM pair.
-- the top's sign-off, flat timing and the other own checks, which need the
-  routed top on the final slice views.
-- the top's scan chains (3,899 and 171 flops), which are not yet balanced.
-- the acceptance runs on the final netlists, `make handoff` and release 1.0.
+- slice setup -113.8 ps at SS (834 endpoints) and hold -26.2 ps at FF, 355
+  slew pins. Causes: the heap compare is mapped slower since the memory pass
+  moved ahead of synthesis, nets detour round the SRAMs inside the M6 band,
+  and the heap SRAMs are clocked 28 to 47 ps late (`slice-setup.rst`).
+- slice routing: 15 markers and 2 shorts at the bottom heap SRAM pair. The
+  grid script leaves strap-side M6 tracks in the band open, and the global
+  router sends nets over the band's SRAMs on them (`slice-sram-pins.rst`).
+  The same rule leaves the band 819 legal tracks, not 836.
+- top hold -64.1 ps at SS and -48.5 ps at FF (`axi_clk` into the job
+  control), 186 slew pins, 1 clock pin at 83.1 ps of slew, 2 router markers
+  at the east slices' edge. The ECO stage repairs hold and slew, but its
+  routes ended far above the main route's markers (`slice-eco.rst`).
+- top DRC in the power grid: M6.W.2 (1,073, via stacks under the 1.2 and
+  0.7 um straps) and M9.W.5 (26, straps at the 2 um limit).
+- the top's scan flush fails on every slice chain: the isolation cells'
+  enable lacks the `test_mode` term of the RTL clamp (`own-checks.rst`).
+- the acceptance power cycle fails on the final netlists: `scan_out` is
+  unknown for 3 cycles as the clamps open, because the RTL passes the slice
+  chains to `scan_out` without gating by `test_mode`
+  (`acceptance-netlist.rst`), a design fault that needs an RTL change.
+- plan targets: 103.4 ps of skew across one slice's pins at SS (100 ps).
+- the top's scan chains (3,890 and 171 flops), which the specification's
+  rules keep apart (`top-scan-balance.rst`).
+- release 1.0, which waits for sign-off.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | routed and extracted: WNS -113.8 ps, TNS -21.4 ns (834 of 24,796 endpoints); +73.0 ps at TT, +125.5 ps at FF | slice-route-2, ef1db6c |
 | hold, slice | met at every corner | -13.2 ps SS, -21.0 ps TT, -26.2 ps FF (10 endpoints) | slice-route-2, ef1db6c |
-| core clock, top | as above, with the slice's final view | final views, routed and extracted ahead of the ECO: setup -7.2 ps at SS (2 AXI address registers; every tile and NIC output met), hold -64.1 ps SS, -48.5 ps FF (152 endpoints, mostly `axi_clk` to `clk`) | top-route-2, 645a43a |
-| flat timing | both levels with their parasitics, every mode, SS and FF | not run in this pass | |
-| exchange step | at most 1,800 cycles | 1,670 cycles (`FIGURE exchange_cycles`) | sign-off, ef1db6c |
-| bench | all runs pass at both levels | slice 15 of 15, gatesim 24 of 24 on the final netlist | sign-off, ef1db6c |
-| coverage | 90% of lines and branches | slice passes (3 of 3) | sign-off, ef1db6c |
-| mutants | 26 of 30 and 14 of 20 | slice passes; 7 survivors listed by the run | sign-off, ef1db6c |
-| slice size | 72,000 cells (planned) | 68,329 cells, 12,012 flops at synthesis; 69,020 cells placed and routed | slice-route-2, ef1db6c |
-| top size | 19,000 cells (planned) | 18,738 cells, 4,061 flops at synthesis | ef1db6c |
-| utilization | 53% | slice 53.4% of its core on the final database | plan targets, ef1db6c |
-| outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square (core 158.22), die 365.58 x 341.01 um | ef1db6c |
-| M6 tracks over the slice | a third free | 836 of 2,506 (33.4%) in the band, no slice wire in it | plan targets, ef1db6c |
-| SLVT share | at most 25% of cells | slice 0% | plan targets, ef1db6c |
-| clock trees | slew at most 60 ps at typical | slice: 261.1 to 314.4 ps at SS (53.3 ps skew), 84.1 ps slew at TT on 2 pins at the bottom heap SRAM pair; top: 508.5 to 592.7 ps at SS (84.2 ps skew over both clocks), 70.6 ps slew at SS | sign-off and plan targets, ef1db6c; top-route-2, 645a43a |
-| skew between the levels | 100 ps (plan) | top boundary registers 7.3 ps ahead of the slices' registers on the mean at SS, 14.6 ps at FF (trial views, routed) | top-t7 |
+| core clock, top | as above, with the slice's final view | setup -7.2 ps at SS (`nic_link_up`, 2 endpoints), +136.8 ps TT, +220.2 ps FF; hold -64.1 ps SS, -54.2 ps TT, -48.5 ps FF | sign-off of top-route-2, 9bce606 |
+| flat timing | both levels with their parasitics, every mode, SS and FF | fails on each level's own misses; every path across a slice pin meets setup at SS by 80.9 ps and hold at FF by 12.8 ps | own checks, 9bce606 |
+| exchange step | at most 1,800 cycles | 1,670 cycles (`FIGURE exchange_cycles`) | sign-off, 9bce606 |
+| bench | all runs pass at both levels | slice 15 of 15, top 16 of 16; gatesim 24 of 24 on each final netlist | sign-off, ef1db6c and 9bce606 |
+| coverage | 90% of lines and branches | slice 99.25% and 99.17%, top 99.38% and 98.86% | sign-off function runs, dfd3ded |
+| mutants | 26 of 30 and 14 of 20 | slice 27 and 16, top 26 and 16; survivors listed by the runs | sign-off, ef1db6c and 9bce606 |
+| slice size | 72,000 cells (planned) | 68,329 cells, 12,012 flops at synthesis; 69,020 placed and routed | slice-route-2, ef1db6c |
+| top size | 19,000 cells (planned) | 18,732 cells at synthesis, 22,603 placed | sign-off of top-route-2, 9bce606 |
+| utilization | 53% | slice 53.4% of its core, top 57.6% of the spine | plan targets, 9bce606 |
+| outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square, die 365.58 x 341.01 um | plan targets, 9bce606 |
+| M6 tracks over the slice | a third free | 836 of 2,506 counted free, of which 819 are legal beside the straps | plan targets; slice-sram-pins.rst |
+| SLVT share | at most 25% of cells | 0% at both levels | plan targets, 9bce606 |
+| clock trees | slew at most 60 ps at typical | slice 84.1 ps on 2 pins at the bottom heap SRAM pair; top 83.1 ps on 1 pin | sign-off, ef1db6c and 9bce606 |
+| skew between the levels | 100 ps (plan) | 79.9 to 103.4 ps across the slice pins at SS, 32.4 to 38.2 ps at FF | plan targets, 9bce606 |
 | IR drop, slice | 0.3% | 0.26% VDD, 0.29% VSS | sign-off, ef1db6c |
-| IR drop, top | 2.1% | not run in this pass; the grid's estimate at the slice centres fell from 3.24% to 2.58% on VDD_SW with M7 at 5.4 um | top-t7 pdn stage |
-| detailed routing | no marker | slice 11 router markers after 64 iterations, 15 in the sign-off's check; top 2 after 64 (M6 spacing at the east slices' edge) | slice-route-2, top-route-2 |
-| LVS | clean | slice 2 shorts | sign-off, ef1db6c |
-| DRC | clean | slice passes on 58 of 289 windows | sign-off, ef1db6c |
-| sign-off | SIGNOFF PASS | slice OPEN (23 passed; open: routing, lvs, slack, clocks, electrical), after a first run that failed rtl, ir and drc only on stale pending rows; top not run in this pass | sign-off with `--record`, 1997b39 |
+| IR drop, top | 2.1% | 1.85% (12.97 mV) | sign-off, 9bce606 |
+| IR drop, both levels | 3% at 1.25 times the workload | `VDD_SW` 2.64%, `VSS` 2.54%, `VDD` 1.22% | ir-sum-2, 0c7d576 |
+| detailed routing | no marker | slice 15 markers and 2 shorts in the sign-off check; top 2 | sign-off, ef1db6c and 9bce606 |
+| LVS | clean | slice 2 shorts; top clean with the slices traced to their pins | sign-off, ef1db6c and 9bce606 |
+| DRC | clean | slice passes on 58 of 289 windows; top 1,073 M6.W.2 and 26 M9.W.5 in its grid on 259 of 1,295 windows | sign-off, ef1db6c and 9bce606 |
+| acceptance | power cycle and BIST on the final netlists | BIST passes and catches both stuck bits; the power cycle fails (`scan_out` unknown for 3 cycles) | acceptance-netlist.rst, dfd3ded |
+| sign-off | SIGNOFF PASS | slice OPEN (23 passed), top FAIL on two stale rows (21 passed), open at both levels | sign-off with `--record`, 1997b39 and 9bce606 |
 
-The runs are recorded in `runs/` (slice-sram-pins.rst, slice-eco.rst,
-slice-ir.rst, slice-rtl-check.rst, top-ports-channels.rst,
-acceptance-netlist.rst, signoff.rst) and the sign-off figures in
-`runs/signoff.csv`. Timing figures use the SRAMs' typical-only views with a
-10% derate, so every path through an SRAM is an estimate.
+The runs are recorded in `runs/` and indexed in `runs/index.rst`; the
+sign-off figures are in `runs/signoff.csv`. Timing figures use the SRAMs'
+typical-only views with a 10% derate, so every path through an SRAM is an
+estimate.
 
 ## RTL freeze
 

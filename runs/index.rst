@@ -59,6 +59,19 @@ top-route-2            645a43a      top         global     +26.9       0       -
 top-route-2            645a43a      top         routed,    -7.2        -0.01   -64.1 (SS)  see plan-     top-ports-channels.rst
                                                 extracted                      -48.5 (FF)  targets
                                                 (no ECO)
+slice-eco-4            00141d1      slice       ECO,       -90.9       -36.59  +5.2 (FF)   68 router     slice-eco.rst
+                                                routed                                     markers
+slice-eco-5            aefe446      slice       ECO        stopped     -       -           equal to -4   slice-eco.rst
+                                                route                                      at 50% of
+                                                                                           iteration 0
+top-eco-1              00141d1      top         ECO        stopped     -       -           2,397         slice-eco.rst
+                                                route                                      markers at
+                                                                                           iteration 5
+top-eco-2              aefe446      top         ECO        stopped     -       -           24,646 after  slice-eco.rst
+                                                route                                      iteration 0
+top-route-2            9bce606      top         final      -7.2        -0.01   -64.1 (SS)  3,300.5       signoff.rst,
+(final)                                         from                           -48.5 (FF)  cells         own-checks.rst
+                                                8_route
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -75,4 +88,8 @@ mutants-4              uncommitted  top         25 of 30 and 16 of 20 caught, tw
 mutants-5              8ca9691      top         26 of 30 and 16 of 20 caught (pass), memory-fault run       mutants.rst
 early-slice            319fb69      slice       PARTIAL, every check it runs passed                          flow-slice-placement.rst
 early-top              319fb69      top         PARTIAL on the synthesized netlist, every check passed      
+signoff-slice-2        1997b39      slice       OPEN, 23 passed; open routing, lvs, slack, clocks,          signoff.rst
+                                                electrical
+signoff-top-3          9bce606      top         FAIL on two stale rows, 21 passed; open routing, drc,       signoff.rst
+                                                slack, clocks, electrical, levels
 =====================  ===========  ==========  ==========================================================  ==============

@@ -108,9 +108,10 @@ other places of the spine column (x = 182.79 um), and ``VDD_SW`` the
 remaining 20. Each pad lands on the strap of its own rail under it, and the
 grid's sizing runs fed every strap point under a pad.
 
-The currents below are the sign-off's workload power at TT (runs of commit
-7617d21: 81.2 mW a slice, 22.1 mW for the top's own cells and SRAMs) at 1.25
-times, divided by 0.70 V. They are estimates, because 60.5 mW of each
+The currents below are the sign-off's workload power at TT (the slice's run
+of commit ef1db6c: 81.1 mW a slice; the top's run of commit 9bce606: 346.7
+mW, of which 22.2 mW are the top's own cells and SRAMs) at 1.25 times,
+divided by 0.70 V. They are estimates, because 60.5 mW of each
 slice's power and 14.8 mW of the top's are SRAM power: the SRAM models' own
 Liberty power with the specification's analysis power added on top. With
 the specification's SRAM figures alone a slice would draw about 38.8 mW.
@@ -118,24 +119,25 @@ the specification's SRAM figures alone a slice would draw about 38.8 mW.
 ==========  ==============  ===============  ============  =====  =============
 Rail        Workload, mW    At 1.25 x, mW    Current, mA   Bumps  mA per bump
 ==========  ==============  ===============  ============  =====  =============
-``VDD``     22.1            27.6             39.5          4      9.9
-``VDD_SW``  324.8           406.0            580.0         20     29.0
-``VSS``     346.9           433.7            619.5         25     24.8
+``VDD``     22.2            27.8             39.7          4      9.9
+``VDD_SW``  324.5           405.7            579.5         20     29.0
+``VSS``     346.7           433.4            619.2         25     24.8
 ==========  ==============  ===============  ============  =====  =============
 
 The static drop of the two levels adds along the path from a bump to a
 slice cell. ``make ir-sum`` adds the top's drop at each slice to the slice's
 own drop at its cells, both from the sign-off's ir check at the workload's
 power, scales the sum by 1.25 and holds it to the specification's 3%.
-Run ir-sum-1 (record "Hand-off views, power intent and IR sum") gives:
+Run ir-sum-2 (record "Hand-off views, power intent and IR sum"), on the
+sign-off runs of this pass, gives:
 
 ============================  =========  ===========  ========  ========
 Rail                          Top, %     Slice, %     Sum, %    Limit, %
 ============================  =========  ===========  ========  ========
-``VDD_SW`` to a slice cell    3.03       0.64         3.67      3.00
-``VDD`` to a top cell         0.63                    0.63      3.00
-``VSS`` from a slice cell     2.72       0.61         3.33      3.00
-``VSS`` from a top cell       0.61                    0.61      3.00
+``VDD_SW`` to a slice cell    2.32       0.32         2.64      3.00
+``VDD`` to a top cell         1.22                    1.22      3.00
+``VSS`` from a slice cell     2.18       0.36         2.54      3.00
+``VSS`` from a top cell       0.73                    0.73      3.00
 ============================  =========  ===========  ========  ========
 
 The sign-off feeds each net over its M9 straps, not at the bumps, and hangs
@@ -171,8 +173,10 @@ may insert isolation cells of its own. The netlist is flat, and
 the file against the final netlists and databases of both levels: supply
 nets and pins, domain members, the supply of every cell, the clamp value of
 the RTL's clamp module, the absence of retention, and, with the enable
-asserted, that no register, SRAM or port follows a slice output. It fails in
-run upf-check-1 on one item, listed under open items.
+asserted, that no register, SRAM or port follows a slice output. It passes
+in run upf-check-2 on the final databases. It does not judge the clamps
+with ``test_mode`` at 1, where the isolation cells of this build stay
+closed by the register alone (open items).
 
 Clocks
 ------
@@ -244,22 +248,24 @@ Scan
 ----
 
 Scan is full, in 18 chains, none of which crosses a domain boundary
-(``build/LEVEL/scan_chains.txt``, run top-route-1 and slice-route-1). The
-flush check shifted a pattern through every chain on both final netlists
-(record "Own checks after routing").
+(``build/LEVEL/scan_chains.txt``, runs slice-route-2 and top-route-2). The
+flush check shifts a pattern through every chain of the final netlists. On
+this build it passes on the slice's four chains alone and on the top's two,
+and fails on the slices' chains read at the top (open items, record "Own
+checks after routing").
 
 ==========  =========================  ============  ==============  =========
 Chains      Registers                  Clock pin     Flops a chain   Parity
 ==========  =========================  ============  ==============  =========
-0 to 15     Slice s holds 4s to 4s+3   ``clk``       3,016           Even
-16          The top's ``clk`` flops    ``clk``       3,899           Odd
+0 to 15     Slice s holds 4s to 4s+3   ``clk``       3,003           Odd
+16          The top's ``clk`` flops    ``clk``       3,890           Even
 17          The top's ``axi_clk``      ``axi_clk``   171             Odd
             flops
 ==========  =========================  ============  ==============  =========
 
 Every scan flop (``SDFHx1``) has only an inverted output, so a chain of odd
-length delivers its pattern inverted. A load takes 3,899 shift cycles,
-39 us at 10 ns.
+length delivers its pattern inverted. A load takes 3,890 shift cycles,
+38.9 us at 10 ns.
 
 ============================  ==============================================================
 Input                         In shift
@@ -296,9 +302,9 @@ Ports                                                    Clock          Max dela
 Every input and output in ``shift``                      ``scan_clk``   4,000
 =======================================================  =============  ================
 
-The sign-off run of 7617d21 measured 43.1 ps of skew among the ``clk`` port
-registers and 13.7 ps among the ``axi_clk`` ones at SS, within the bounds of
-58.8 and 117.6 ps. The tile outputs miss their budget (open items).
+The sign-off run of 9bce606 measured 56.5 ps of skew among the port
+registers at SS, and every tile and NIC port met its budget but the
+``nic_link_up`` output, 7.2 ps short at SS (open items).
 
 SRAM models
 -----------
@@ -327,34 +333,33 @@ Open items
 ==========================================  ==================================================  ============================
 Item                                        Figure                                              Run
 ==========================================  ==================================================  ============================
-Slice routing, DRC, LVS                     16,199 router markers at the SRAM pin edges, about  slice-route-1, sign-off of
-                                            1,200 DRC markers, 115 shorts                       7617d21
-Slice timing                                Setup -33.1 ps at SS (``bist_fail[9]`` output),     slice-route-1
-                                            hold -7.7 ps at FF, slew 350.5 ps on 24 pins
-Slice IR                                    0.51% on ``VDD``, 0.49% on ``VSS`` against 0.3%,    sign-off of 7617d21
-                                            at heap SRAM centres
-Slice RTL comparison                        1,169 of 12,100 registers differ                    sign-off of 7617d21
-Top routing, DRC, LVS                       100 router markers, 822 global-route overflows,     top-route-1, sign-off of
-                                            17 shorts                                           7617d21
-Top timing                                  Setup -207.8 ps at SS on ``tile_out_data``          top-route-1
-                                            outputs, hold -42.3 ps at FF
-Top electrical                              513 pins over the slew limit, worst 1.21 ns at the  sign-off of 7617d21
-                                            slice clock gates' ``test_mode`` input
-Top clocks                                  Slew 63.8 ps at TT on 3 register clock pins         sign-off of 7617d21
-Top slice views                             Placed and routed with the slice's early LEF        top-route-1
-Flat timing                                 Setup -360.5 ps, hold -147.3 ps at SS, skew across  Own checks after routing
-                                            the slice pins 211.7 to 234.0 ps
-Top IR with the slices' current             2.43% on ``VDD_SW`` and 2.17% on ``VSS`` against    top-ir-2
-                                            the top's 2.1%
-IR sum at 1.25 x the workload               3.67% (``VDD_SW``) and 3.33% (``VSS``) against 3%   ir-sum-1
-Isolation                                   264 always-on cells take a slice output before its  upf-check-1
-                                            clamp (71 placement buffers, 193 gates that
-                                            synthesis moved ahead of the shared clamp)
+Slice timing                                Setup -113.8 ps at SS (834 endpoints), hold -26.2   slice-route-2
+                                            ps at FF, 355 slew pins at SS
+Slice routing, LVS                          15 router markers and 2 shorts at the bottom heap   slice-route-2
+                                            SRAM pair, inside the M6 band
+Slice M6 band                               836 tracks counted free, 819 of them legal beside   slice-sram-pins.rst
+                                            the straps (a third is 836)
+Top timing                                  Hold -64.1 ps at SS, -48.5 ps at FF (``axi_clk``    top-route-2
+                                            into the job control), setup -7.2 ps on
+                                            ``nic_link_up``
+Top electrical, clocks                      186 slew pins at SS (worst 420 ps), clock pin slew  top-route-2
+                                            83.1 ps at TT on 1 pin
+Top routing                                 2 M6 spacing markers at the east slices' west edge  top-route-2
+Top DRC                                     M6.W.2 1,073 and M9.W.5 26 in the power grid's      top-route-2
+                                            straps and via stacks
+Skew between the levels                     103.4 ps across the pins of ``u_slice_0`` at SS     own checks of 9bce606
+                                            against 100 ps
+Scan in test mode                           The isolation cells at the slice outputs close the  own checks of 9bce606
+                                            slices' chains in ``shift``: their enable lacks
+                                            the ``test_mode`` term, and the top's scan flush
+                                            fails
+``scan_out`` after power-on                 Unknown for 3 cycles as the clamps open, since      acceptance, dfd3ded
+                                            ``scan_out`` is not gated by ``test_mode``
+Scan chain length                           The top's clk chain holds 3,890 flops against       top-scan-balance.rst
+                                            3,003 in a slice chain
 Constraints                                 The SDCs source the sign-off tool's                 handoff-1
-                                            ``at_mean_arrival`` procedure, which chip
-                                            tools do not have
+                                            ``at_mean_arrival`` procedure, which chip tools do
+                                            not have
 Timing models                               ``func`` only; ``slices_off`` and ``shift`` are     handoff-1
                                             not modelled
-Acceptance simulations                      No recorded run of the four-state power cycle on
-                                            the netlists, nor of BIST on the final netlist
 ==========================================  ==================================================  ============================

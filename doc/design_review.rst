@@ -252,8 +252,12 @@ the edge channels and the top's clock trees gained delay chains.
        a buffer of their own, which took about 70 ps off their clock path
        at SS and 4 buffers off the top's delay chain. The slice outputs hold
        30 ps after the mean clock arrival (output minimum delay). The slice
-       tree itself was not shortened, and the skew between the levels is
-       not yet derived from latency and derate in the plan.
+       tree itself was not shortened. The plan derives the skew between the
+       levels from the derate, the offset of the means and the spread
+       (Clocking, Skew between the levels). In flat timing of the final
+       databases every path across a slice pin meets setup at SS by 80.9 ps
+       and hold at FF by 12.8 ps, and the skew across one slice's pins is
+       103.4 ps at SS (79.9 to 93.9 ps at the others).
      - Flat timing in every mode at SS and FF, and the plan targets'
        cross-level skew.
    * - C2
@@ -283,5 +287,6 @@ the edge channels and the top's clock trees gained delay chains.
        their scan and clock wires into the channels (18,662 global-route
        overflows in a trial), so they stay in the spine and the wires
        between are buffered. The plan and the interface document now say
-       so.
+       so. The routed top meets every tile and NIC output but
+       ``nic_link_up`` (-7.2 ps at SS).
      - The top's routed timing at SS on every tile and NIC output.

@@ -106,6 +106,33 @@ buffers, 41 clones and 240 resized cells) and in the guides of the nets the
 incremental route made again, and every marker stands at an SRAM inside the
 M6 band, as in the main route (see the record of the SRAM pin edges).
 
+Top attempts
+------------
+
+The top's ECO ran on the routed top of run top-route-2. Its repair met
+every target with parasitics from its own wires: setup +8.4 ps at SS after
+43 resized cells and 18 buffers for 104 slew and capacitance nets, and hold
++8.0 ps with 653 hold buffers (the delay chain gained one buffer by the
+trim). Its route did not converge:
+
+==========  ==================================  ==================================
+Attempt     Stage as run                        Route
+==========  ==================================  ==================================
+top-eco-1   incremental global route, every     24,646, 6,064, 4,792, 2,663 and
+            signal wire removed (00141d1)       2,397 markers after iterations 0
+                                                to 4, stopped after 80 minutes
+top-eco-2   as 1, with the layer adjustments    24,646 after iteration 0, equal
+            (aefe446)                           to top-eco-1, stopped
+main route  full global route, 40 rounds        11,872, 1,377, 911, 57, then 2 at
+                                                the 64th iteration
+==========  ==================================  ==================================
+
+Neither the incremental global route nor its adjustments gave the detailed
+router guides as good as the main route's. The stage now removes every
+signal wire and makes a new global route of the repaired placement with the
+routing stage's settings (``GROUTE_ARGS``, layer adjustments) before the
+detailed route (commit 604bf8c, run top-eco-3 below).
+
 Result
 ------
 

@@ -69,6 +69,9 @@ top-eco-1              00141d1      top         ECO        stopped     -       -
                                                                                            iteration 5
 top-eco-2              aefe446      top         ECO        stopped     -       -           24,646 after  slice-eco.rst
                                                 route                                      iteration 0
+top-eco-3              604bf8c      top         ECO,       -85.4       -0.16   -12.5 (SS)  6 router      slice-eco.rst
+                                                routed,                        -11.2 (FF)  markers
+                                                extracted
 top-route-2            9bce606      top         final      -7.2        -0.01   -64.1 (SS)  3,300.5       signoff.rst,
 (final)                                         from                           -48.5 (FF)  cells         own-checks.rst
                                                 8_route

@@ -133,6 +133,34 @@ signal wire and makes a new global route of the repaired placement with the
 routing stage's settings (``GROUTE_ARGS``, layer adjustments) before the
 detailed route (commit 604bf8c, run top-eco-3 below).
 
+Run top-eco-3 ran that stage (commit 604bf8c) in 6,139 s on eight
+threads. Its global route of the repaired top kept 456 overflows after 40
+rounds (194 in the main route, which had 653 fewer hold buffers), and its
+detailed route converged like the main route's: 12,455, 1,423, 974, 98,
+12 and 11 markers after iterations 0 to 5, and 6 from the 7th on. Its final
+database, extracted and timed in a scratch folder with the flow's final and
+report scripts, gave:
+
+======================  ======================  ==========================
+Figure                  8_route.odb             9_eco.odb, top-eco-3
+======================  ======================  ==========================
+Setup at SS             -7.2 ps (2 endpoints)   -85.4 ps (5 endpoints, the
+                                                peer-list SRAM's write
+                                                data)
+Hold at SS, TT, FF      -64.1, -54.2, -48.5 ps  -12.5, -6.9, -11.2 ps (2
+                                                and 11 endpoints at SS and
+                                                FF)
+Slew pins at SS         186                     128
+Router markers          2                       6
+======================  ======================  ==========================
+
+The repair ran on the old wires, and the new route changed them, so new
+misses came up where the wires grew: the repair's hold and slew gains
+mostly held, and five setup endpoints and 128 slew pins did not meet on the
+new wires. The stage needs a second repair on its own wires, routed
+without moving the rest, before its database can be the top's final one.
+The top's final database therefore stays ``8_route.odb``.
+
 Result
 ------
 

@@ -54,8 +54,10 @@ again (records in `runs/`):
   The same rule leaves the band 819 legal tracks, not 836.
 - top hold -64.1 ps at SS and -48.5 ps at FF (`axi_clk` into the job
   control), 186 slew pins, 1 clock pin at 83.1 ps of slew, 2 router markers
-  at the east slices' edge. The ECO stage repairs hold and slew, but its
-  routes ended far above the main route's markers (`slice-eco.rst`).
+  at the east slices' edge. The ECO stage now routes the repaired top from
+  a new global route (run top-eco-3: 6 markers, hold -12.5 ps at SS, but
+  setup -85.4 ps on its new wires), so it needs a second repair on its own
+  wires before it can give the final database (`slice-eco.rst`).
 - top DRC in the power grid: M6.W.2 (1,073, via stacks under the 1.2 and
   0.7 um straps) and M9.W.5 (26, straps at the 2 um limit).
 - the top's scan flush fails on every slice chain: the isolation cells'

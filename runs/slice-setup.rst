@@ -62,8 +62,8 @@ Fix
 ---
 
 The fixes are at the floorplan, the synthesis script and the tree, and each
-needs the slice to be built again from synthesis. They are on trial to
-global route in a scratch checkout and not yet in the flow:
+needs the slice to be built again from synthesis. They were tried to
+global route in a scratch checkout (below) and are not yet in the flow:
 
 ====  ========================================================  ==============================
 Fix   Change                                                    Expected, from the analysis
@@ -82,6 +82,47 @@ combiner handshake, 95 endpoints to -220.5 ps, or the leaf refill, to
 -1,315.8 ps). Those trials stopped at global route with ideal clocks, and
 their legalization left 13 or 14 overlaps, so their figures are indicative
 only.
+
+Trials to global route
+----------------------
+
+The fixes were tried in a scratch checkout with the flow's own stage
+targets (four threads, up to global route, no detailed route), none of it
+committed. Fix 2 gives each SRAM clock pin a leaf buffer of its own on the
+parent of the nearest leaf buffer, sized among the tree's buffers to arrive
+nearest the registers' mean. Fix 3 opens the L6 to L7 heap gap to 6.03 um,
+centred on a pair of M6 straps, and lifts run store B 18.9 um off the core
+edge; the band still reports 836 free tracks and the slice's floorplan
+check passes. T3 adds fix 4: the heap channel is sized from the heap's
+whole logic (2,999 um2, 49.73 um wide in place of 17.93 um). Figures at SS
+from the flow's reports, with endpoints counted in separate sessions:
+
+=======  ==============  ===============  ===============  ==============
+Trial    Placement       After the tree   Global route     Hold at global
+                                                           route, FF
+=======  ==============  ===============  ===============  ==============
+today    -69.0, -21.93   -45.5, -13.83    -139.5, -39.05   -30.3
+         (649)           (653)            (1,136)
+T1: 1    -51.5, -5.58    -17.6, -0.09     -349.3, -101.37  -4.7
+         (301)           (22)             (1,877)
+T2: 1-3  -55.9, -5.70    +5.5, 0 (0)      -138.4, -25.10   -1.1
+         (433)                            (905)
+T3: 1-4  -96.7, -4.47    -4.5, -0.005     -55.1, -5.36     -4.2
+         (73)            (1)              (523)
+=======  ==============  ===============  ===============  ==============
+
+WNS in ps, TNS in ns, failing endpoints in brackets; overflow was 0 in
+every run. Fixes 1 and 2 meet setup after the tree, as estimated, and fix 1
+widens no array (its 52 extra flops are 15 constant bits of
+``held_address`` and 37 read-address registers of the memory pass; the
+``rtl`` check was not run on it). Alone, fix 1 lets the placer split the
+leaf refill logic across run store B inside the band, which costs 349 ps at
+global route. Fix 3 cuts the two-pin nets that cross store B inside the
+band from 57 to 13, but multi-pin leaf nets still straddle it. Fix 4 keeps
+the leaves off store B and gives the best global route. Two T2 runs that
+differed only in one clock buffer's size differed by 16 ps and 7 ns at
+global route, so single runs are not precise to that. None of the trials
+meets setup at global route, and none was routed in detail.
 
 Not checked
 -----------

@@ -46,8 +46,7 @@ if {[info exists ::env(SLICE_CLOCK_SS)]} {
 }
 
 # repair
-# The clock nets are not touched by repair, since a rerouted leaf net moved
-# its flops' arrivals by tens of picoseconds in an earlier trial.
+# Repair leaves the clock nets alone, so that the tree stays as balanced.
 remove_fillers
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -81,11 +80,7 @@ foreach net [$block getNets] {
 }
 puts "signal wires removed: $destroyed"
 
-set adjustments [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}}]
-foreach {layer adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set congestion_args [expr {[info exists ::env(GROUTE_ARGS)] ? $::env(GROUTE_ARGS) : {-congestion_iterations 50}}]
+source $::env(FLOW_DIR)/groute_settings.tcl
 global_route {*}$congestion_args -verbose \
   -congestion_report_file $out_dir/reports/eco_congestion.rpt
 

@@ -14,10 +14,7 @@ set dbu [$tech getDbUnitsPerMicron]
 # The M6 band's obstructions stay in the database, so signals use M6 only
 # outside it. The clock keeps to M4 and M5, under the slice's M6 straps.
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-M5
-set adjustments [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}}]
-foreach {layer adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source $::env(FLOW_DIR)/groute_settings.tcl
 
 # clock trunk rule
 # Trunk nets of the tree get twice the spacing on M4 and M5. Their width
@@ -75,7 +72,6 @@ puts "clock trunk nets with the double rule: $trunk_nets"
 # The top may end with a little overflow at the south end of the spine,
 # where the tile buses meet the peer-list SRAM, and leaves it to the
 # detailed router; its report lists what was left.
-set congestion_args [expr {[info exists ::env(GROUTE_ARGS)] ? $::env(GROUTE_ARGS) : {-congestion_iterations 50}}]
 global_route {*}$congestion_args -verbose \
   -congestion_report_file $out_dir/reports/groute_congestion.rpt
 

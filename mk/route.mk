@@ -47,7 +47,7 @@ $$($(1))/6_cts.odb: $$($(1))/stamps/cts
 	$$(call run_stage,$$($(1)),$$($(1)_env),cts,$$(OPENROAD) flow/cts.tcl)
 	@cat $$($(1))/reports/cts_clock.txt
 
-$$($(1))/stamps/groute: flow/route.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/6_cts.odb FORCE
+$$($(1))/stamps/groute: flow/route.tcl flow/groute_settings.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/6_cts.odb FORCE
 	$$(call stamp,$$($(1)_env))
 $$($(1))/7_groute.odb: $$($(1))/stamps/groute
 	$$(call run_stage,$$($(1)),$$($(1)_env),groute,$$(OPENROAD) flow/route.tcl)
@@ -59,7 +59,7 @@ $$($(1))/8_route.odb: $$($(1))/stamps/droute
 	$$(call run_stage,$$($(1)),$$($(1)_env) THREADS=$$(ROUTE_THREADS) ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS),droute,openroad -no_init -exit -threads $$(ROUTE_THREADS) flow/droute.tcl)
 	@grep -E "fill and decap|nets without|Total number of violations" $$($(1))/logs/droute.log | tail -3
 
-$$($(1))/stamps/eco: flow/eco.tcl flow/fill.tcl flow/clock_balance.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) \
+$$($(1))/stamps/eco: flow/eco.tcl flow/groute_settings.tcl flow/fill.tcl flow/clock_balance.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) \
   $$($(1))/8_route.odb $$($(1)_views) FORCE
 	$$(call stamp,$$($(1)_env) ROUTE_THREADS=$$(ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS))
 $$($(1))/9_eco.odb: $$($(1))/stamps/eco

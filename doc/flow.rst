@@ -287,12 +287,14 @@ without layout other than the SRAMs, which stay black boxes.
 
 ``flow/eco.tcl`` repairs slew, setup and hold on the routed database with
 parasitics extracted from its own wires (hold with an 8 ps margin, since
-hold inside a slice reads a few picoseconds worse in flat timing), keeps the
-clock nets as they are, updates the global route of the nets whose pins
-were added, resized or moved, and then routes every signal net again from
-the guides, with fill in first, for at most ``ECO_ROUTE_ITERATIONS`` (20).
-Routing only the changed nets around the kept wires met hundreds of
-thousands of router markers in its first iteration. At the top it first trims the delay chains by whole buffers
-so that the boundary registers meet the slices' registers at SS with routed
-parasitics. It writes ``9_eco.odb``, which the final stage reads at both
-levels.
+hold inside a slice reads a few picoseconds worse in flat timing), leaving
+the clock nets to the tree. At the top it first trims the delay chains by
+whole buffers so that the boundary registers meet the slices' registers at
+SS with routed parasitics. It then removes every signal wire and routes the
+level again: a new global route with the routing stage's settings
+(``flow/groute_settings.tcl``), fill, and a detailed route of at most
+``ECO_ROUTE_ITERATIONS`` (20) iterations. An incremental global route of the
+changed nets gave the detailed router worse guides than the main route on
+both levels. The stage writes ``9_eco.odb``. Its new wires bring misses of
+their own (run top-eco-3), so neither level's final stage reads it yet:
+both read ``8_route.odb`` (``mk/route.mk``).

@@ -30,7 +30,9 @@ and `macros` and `lvs` failing only on rows then removed). Neither level's
 final database has a repair after routing, because the scripted ECO stage's
 route has not yet given a usable database. Every miss stands in
 `signoff/pending` with its figure and cause. The figures below come from
-those runs unless a row says otherwise.
+those runs unless a row says otherwise. Since then the routing and ECO
+stages share one file of global-route settings (same settings), so `make`
+routes both levels again from their global route on its next build.
 
 Closed so far: the slice's IR drop, `rtl` and `drc` checks and its routing
 at the SRAM pin edges down to one SRAM pair; the top built on the final

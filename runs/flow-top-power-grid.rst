@@ -125,3 +125,37 @@ scratch build: the top's placement stopped in ``repair_design`` with
 while the same build with the committed isolation script placed. The cause
 was not traced, so the change was left out of the flow; the scan flush of
 the top stays failing (see the pending rows).
+
+Drop with the grid fed at its M9 pins (scratch run, 2026-12-22)
+---------------------------------------------------------------
+
+Sign-off's IR feeds a level's net over its block pins on their highest
+layer, which for the top are the M9 straps (``define_pdn_grid -pins M9``);
+the bump estimate above feeds only the straps under 16 um bump pads. The
+grid script was run on one top floorplan (built in a scratch folder on a
+slice abstract written from ``4_scan.odb`` of the slice at commit 38ab740)
+with ``analyze_power_grid -source_type FULL`` in place of the bump file, for
+the grid of commit 303d489's parent and the committed grid, at 2 um (the
+first width of the loop, which both then kept):
+
+==========================  ================  ================
+Grid                        VDD at cells      VSS at cells
+==========================  ================  ================
+before the M9 split         1.25%             1.21%
+committed (2 um M9 straps)  1.23%             1.31%
+==========================  ================  ================
+
+Worst cell on ``VDD`` in both: ``u_clock_gate_3.u_icg`` at (195.80,
+232.47 um), on the spine's east edge. Fed at the M9 pins, the two grids
+differ by at most 0.1 point, so the loss in the bump estimate comes from
+M9 and the bump pads, which sign-off's IR does not model. The top is built
+on the committed grid; its sign-off IR is the judge.
+
+Isolation pass term with test_mode (second attempt, in the flow)
+----------------------------------------------------------------
+
+The isolation script now takes its pass term from the OR gate that
+synthesis built for the RTL's clamp enable (clamp_enable_reg/QN or
+``test_mode`` through its buffer, ``_19742_``, ``OR2x2``), found by its
+inputs, and fails if no such gate exists. The same scratch top placed
+with it (67 s, no RSZ-2008), with 360 isolation cells.

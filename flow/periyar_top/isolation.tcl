@@ -2,7 +2,7 @@
 # Synthesis merged the four slices' clamps behind the output multiplexers, so
 # always-on cells took slice outputs ahead of any clamp and would float with
 # the switched rail off. Every slice output pin therefore gets an AND gate of
-# its own with the sequencer's pass signal, the QN of clamp_enable_reg, fixed
+# its own with the clamps' pass term (see below), fixed
 # in the first free site of the spine row beside the pin. The net between pin
 # and gate is kept from repair buffers. The merged clamps stay behind these
 # gates and change nothing.
@@ -13,7 +13,49 @@ set clamp_register [$block findInst clamp_enable_reg]
 if {$clamp_register eq "NULL"} {
   error "no clamp_enable_reg to take the pass signal from"
 }
-set pass_net [[$clamp_register findITerm QN] getNet]
+set closed_net [[$clamp_register findITerm QN] getNet]
+
+# The RTL's clamps pass while the enable register is clear or test_mode is
+# high (scan opens the clamps). Synthesis built that pass term as one OR gate
+# of the register's QN and test_mode, through buffers; the isolation cells
+# take the same gate's output, so that in test the slices' outputs, their
+# scan chains among them, pass the clamps as they do in the RTL.
+proc from_port {net port} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set pass_net ""
+foreach iterm [$closed_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match OR2x* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set other [[$gate findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet]
+  if {$other ne "NULL" && [from_port $other test_mode]} {
+    set pass_net [[$gate findITerm Y] getNet]
+    puts "isolation pass term: [$gate getName] ([[$gate getMaster] getName]), net [$pass_net getName]"
+    break
+  }
+}
+if {$pass_net eq ""} {
+  error "no OR gate of clamp_enable_reg/QN and test_mode to take the pass term from"
+}
 
 # rows and their occupied spans
 set row_spans {}

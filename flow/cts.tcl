@@ -81,6 +81,18 @@ set sram_buffers {}
 foreach iterm $sram_clock_pins {
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   lassign [$iterm getAvgXY] found x y
+  # The buffer stands 4.5 um out from the SRAM's pin edge. Set at the pin,
+  # legalization put each SRAM's two buffers at the end of the row that the
+  # 2 um keep-out cuts, 1.5 um short of the first M5 strap, and sign-off's
+  # IR found its worst drop there (0.320% on VDD at clkbuf_sram_9, run
+  # slice-route-3), since a row's end is fed from one side only. Two M5
+  # pitches in, the straps on both sides feed it.
+  set macro_box [[$iterm getInst] getBBox]
+  if {$x - [$macro_box xMin] > [$macro_box xMax] - $x} {
+    set x [expr {[$macro_box xMax] + round(4.5 * $dbu)}]
+  } else {
+    set x [expr {[$macro_box xMin] - round(4.5 * $dbu) - [$sram_buffer_master getWidth]}]
+  }
   set nearest ""
   set best_distance inf
   dict for {name buffer} $leaf_buffers {

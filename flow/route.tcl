@@ -16,6 +16,38 @@ set dbu [$tech getDbUnitsPerMicron]
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-M5
 source $::env(FLOW_DIR)/groute_settings.tcl
 
+# M5 beside the SRAMs' plain edges
+# An M5 track 30 nm outside run store SRAM B's west edge (the side without
+# pins) took two nets down to M4 there, and each via's M4 end stood 7 nm
+# from the SRAM's M4 obstruction: the 2 M4 spacing and end-of-line markers
+# that the router kept to its last iteration (run slice-route-3). A strip
+# of one M5 pitch along the plain edge of every SRAM keeps vias off it. The
+# pin edge keeps its own placement (macro_edges.tcl).
+set m5 [$tech findLayer M5]
+set strip [$m5 getPitch]
+set strips 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $::env(BLACKBOXES)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pin_x [[$iterm getBBox] xMin]
+    }
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+  if {[$box xMax] - $mean_x < $mean_x - [$box xMin]} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+  }
+  incr strips
+}
+puts "M5 strips beside the SRAMs' plain edges: $strips, [expr {double($strip) / $dbu}] um wide"
+
 # clock trunk rule
 # Trunk nets of the tree get twice the spacing on M4 and M5. Their width
 # stays at the minimum, because ASAP7 allows only 24, 120 and 216 nm and
@@ -96,14 +128,26 @@ report_tns -min >> $before
 puts [exec cat $before]
 unset_case_analysis [get_ports scan_en]
 set cells_before [llength [$block getInsts]]
-global_route -start_incremental
+# A level whose route may end with overflow (-allow_congestion, the top) is
+# routed again whole after the repair: in the incremental route, the top's
+# repair_design stopped with GRT-0232 (congestion too high) after 35 minutes
+# (run top-route-3).
+set incremental [expr {"-allow_congestion" ni $congestion_args}]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
-global_route -end_incremental {*}$congestion_args \
-  -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
+if {$incremental} {
+  global_route -end_incremental {*}$congestion_args \
+    -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
+} else {
+  global_route {*}$congestion_args -verbose \
+    -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
+}
 puts "cells added by the repair at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # timing with global-route parasitics

@@ -5,8 +5,8 @@ The build folder was empty at the start of this session, so the slice was
 built again from synthesis with ``make abstract-slice`` at commit d7a8c79,
 whose slice flow is that of run slice-route-3 (commit 303d489; the commits
 between changed only the top's flow, the UPF check and documents). Stage
-times (s): synthesis 8 (cached netlist read), floorplan 10, pdn 39, scan 25,
-place 327, CTS 194, global route 543, detailed route 1,557, final 31,
+times (s): synthesis 38, floorplan 8, pdn 39, scan 25,
+place 327, CTS 194, global route 310, detailed route 1,557, final 31,
 abstracts 40, 42 and 36, on this session's machine.
 
 Every figure repeated run slice-route-3's: global route repair from

@@ -75,6 +75,22 @@ top-eco-3              604bf8c      top         ECO,       -85.4       -0.16   -
 top-route-2            9bce606      top         final      -7.2        -0.01   -64.1 (SS)  3,300.5       signoff.rst,
 (final)                                         from                           -48.5 (FF)  cells         own-checks.rst
                                                 8_route
+slice-route-3          303d489      slice       routed,    -6.1        -0.01   +2.3 (FF)   4 router      slice-route-3.rst
+                                                extracted                                  markers
+slice-route-4          d7a8c79      slice       routed,    -6.1        -0.01   +2.3 (FF)   repeats       slice-route-4.rst
+                                                extracted                                  slice-route-3
+top-route-3            d7a8c79      top         global     +30.9       0       -43.3       stopped:      slice-route-4.rst
+                                                route                                      GRT-0232 in  top-route-4.rst
+                                                (before                                    the repair's
+                                                repair)                                    incremental
+                                                                                           route
+top-groute-m           7ff1748      top         global     -17.9       -0.03   -12.1       scratch, on   top-route-4.rst
+                       (scratch)                route,                                     slice-route-4
+                                                repaired,                                  views; 192
+                                                routed                                     overflows
+                                                again
+slice-route-5          7ff1748      slice       routed,    -2.8        -0.00   +0.8 (FF)   0 router      slice-route-5.rst
+                                                extracted                                  markers
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -95,4 +111,11 @@ signoff-slice-2        1997b39      slice       OPEN, 23 passed; open routing, l
                                                 electrical
 signoff-top-3          9bce606      top         FAIL on two stale rows, 21 passed; open routing, drc,       signoff.rst
                                                 slack, clocks, electrical, levels
+signoff-slice-3        303d489      slice       FAIL, 22 passed; lvs and clocks on stale rows, record,      slice-route-3.rst
+                                                ir; open routing, slack, electrical
+signoff-slice-4        d7a8c79      slice       OPEN, 24 passed, with --record; open routing, ir, slack,    slice-route-4.rst
+                                                electrical
+signoff-slice-5        7ff1748      slice       FAIL, 24 passed, with --record: routing and ir fail only    slice-route-5.rst
+                                                on their pending rows, which found nothing (rows removed);
+                                                open slack, electrical
 =====================  ===========  ==========  ==========================================================  ==============

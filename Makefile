@@ -14,13 +14,16 @@ top := build/periyar_top
 slice_env := DESIGN=periyar_slice OUT_DIR=$(slice) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_slice/func.sdc BLOCK_LIBS= BLOCK_LEFS= BLACKBOXES= \
   SCAN_CHAINS='clk {0 1 2 3}' TOP_ROUTING_LAYER=M6 PLACE_DENSITY=0.60
+# The top's global route must end without overflow, as the slice's does: with
+# the slice of run slice-route-5 it routes clean, and the repair at global
+# route then reroutes the changed nets incrementally (flow/route.tcl).
 top_env := DESIGN=periyar_top OUT_DIR=$(top) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_top/func.sdc BLOCK_LIBS=$(slice)/periyar_slice_ss.lib BLOCK_LEFS=$(slice)/periyar_slice.lef \
   BLACKBOXES=periyar_slice \
   SCAN_CHAINS='clk {16} axi_clk {17}' TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 \
   CTS_ARGS='-sink_clustering_max_diameter 25 -distance_between_buffers 60 -balance_levels' BALANCE_CLOCKS='axi_clk clk' \
   SLICE_CLOCK_SS=$(slice)/reports/clock_ss.txt SLICE_CLOCK_FF=$(slice)/reports/clock_ff.txt \
-  GROUTE_ARGS='-congestion_iterations 40 -allow_congestion' CLOCK_RULE=none
+  GROUTE_ARGS='-congestion_iterations 40' CLOCK_RULE=none
 
 slice_sdc := $(wildcard constraints/periyar_slice/*.sdc)
 top_sdc := $(wildcard constraints/periyar_top/*.sdc)

@@ -121,8 +121,10 @@ estimate.
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 7617d21; it has not changed since
-commit 5b6f9f6. The die outline that 53% utilization gives is
+The RTL is frozen as it stands at commit 7617d21. Since then it changed
+once, in commit 303d489, for a failing test: the top gates the slices'
+scan chain outputs onto `scan_out` by `test_mode` (the acceptance power
+cycle saw `scan_out` unknown as the clamps opened). The die outline that 53% utilization gives is
 365.58 x 341.01 um (124,666 um2), with each slice 160.38 um square
 (25,722 um2, core 158.22 um square), and both floorplans hold it.
 
@@ -143,7 +145,7 @@ prints `CI PASS` or `CI FAIL`, and `.ci/run` ends with `N passed, N failed`.
 runs `signoff run` on the slice and then on the top, and then the own checks
 (`make own-checks`: flat timing, plan targets, scan flush of both levels,
 four-state reset on the RTL and the netlists). The slice's detailed route
-alone took 112 minutes on eight threads in this pass. Other targets:
+alone took 30 minutes on eight threads in run slice-route-5. Other targets:
 `make place`, `make droute-slice`, `make gds-top` and the other stages of
 each level, `make check-floorplan`, `make model` (the exchange-protocol
 model; needs the Debian package `rumur`), `make power-cycle` and

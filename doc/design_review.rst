@@ -273,8 +273,12 @@ the edge channels and the top's clock trees gained delay chains.
        M6 straps (the flow's estimate at the heap SRAM nodes fell from
        3.59 mV to 1.70 mV on VDD). If two attempts leave the SRAM nodes
        above 0.3%, both levels' figures are recorded and the shares can be
-       divided again with their sum kept at 2.4%.
-     - Sign-off IR of the slice.
+       divided again with their sum kept at 2.4%. Sign-off IR then put the
+       worst node at the SRAM clock leaf buffers (0.320%), which sat at the
+       keep-out end of a row, fed from one side; they now stand 4.5 um out
+       from the pin edge. In run slice-route-5 the heap SRAM nodes are the
+       worst at 0.238% on VDD and 0.235% on VSS, and the buffers 0.153%.
+     - Sign-off IR of the slice (run signoff-slice-5: passes).
    * - C3
      - Medium
      - On paper the tile outputs close with the port register in the spine

@@ -118,4 +118,6 @@ signoff-slice-4        d7a8c79      slice       OPEN, 24 passed, with --record; 
 signoff-slice-5        7ff1748      slice       FAIL, 24 passed, with --record: routing and ir fail only    slice-route-5.rst
                                                 on their pending rows, which found nothing (rows removed);
                                                 open slack, electrical
+signoff-slice-6        02a7740      slice       OPEN, 26 passed, with --record; open slack (-2.8 ps, 1       slice-route-5.rst
+                                                endpoint), electrical (44 slew pins, 1 capacitance pin)
 =====================  ===========  ==========  ==========================================================  ==============

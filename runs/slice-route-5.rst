@@ -49,3 +49,8 @@ rows found nothing left to excuse; both rows were then removed. The scan
 flush (``make scan-flush-slice``: 4 chains of 3,016 flops, 12,064 scan flops
 flushed) and the four-state reset check (``make reset-x-slice``: 10 outputs
 known from cycle 4 to 108) pass on its final netlist.
+
+With the two rows removed, ``signoff run signoff/periyar_slice.toml --record
+-j 4`` on the same databases (run signoff-slice-6, commit 02a7740):
+**SIGNOFF OPEN**, 26 passed, open only ``slack`` and ``electrical`` on their
+pending rows; runs/signoff.csv holds its figures.

@@ -15,104 +15,81 @@ The routed slice (LEF orientation R0, spine edge east): heap logic in red
 with its eight register-file SRAMs in two columns, merge tree in blue, run
 store SRAMs in the middle, combiner in orange, fill, decap and unnamed repair
 cells in grey. Picture from `scripts/layout_picture.py` on `6_final.odb` of
-run slice-route-3 (databases at commit 303d489). The routed top of run top-route-2 is in
+run slice-route-5 (flow of commit 7ff1748). The routed top of run top-route-2 is in
 `runs/top_final.png` (commit 9bce606), and the placement pictures of the
 first full pass in `runs/slice_place.png` and `runs/top_place.png`.
 
 ## Status
 
-The design is **not signed off**. The slice was built again from synthesis
-to GDS in run slice-route-3 (databases of commit 303d489, record
-`runs/slice-route-3.rst`) and judged by `signoff run`: `SIGNOFF FAIL`, 22
-checks passed, `lvs` and `clocks` failing only on their rows from the
-earlier run (then removed), `record` because `runs/signoff.csv` still holds
-slice-route-2's figures, `ir` on a new miss, and routing, slack and
-electrical open with their rows. The top was not built again: its figures
-come from run top-route-2 (routed with the flow of 645a43a, final database
-and GDS at 9bce606, 21 checks passed), built on the views of the earlier
-slice. Neither level's final database has a repair after routing, because
-the scripted ECO stage is not yet part of the final stage. Every miss stands
-in `signoff/pending` with its figure and cause. The figures below come from
-those runs unless a row says otherwise.
+The design is **not signed off**. The slice was built from synthesis to
+GDS in run slice-route-5 (flow of commit 7ff1748, record
+`runs/slice-route-5.rst`) and judged by `signoff run` (run signoff-slice-6,
+commit 02a7740): `SIGNOFF OPEN`, 26 checks passed, open only `slack`
+(setup -2.8 ps at SS on one input-budget endpoint) and `electrical` (44
+slew pins and one capacitance pin), neither repaired after routing. Its
+routing (no router marker), IR (0.238% of 0.3%), DRC, LVS, clocks, gate
+simulation, mutants and coverage pass. The top is being built again on that
+slice's final views (run top-route-4, `runs/top-route-4.rst`); until it
+lands, the top's figures below come from run top-route-2 (routed with the
+flow of 645a43a, final database and GDS at 9bce606, 21 checks passed),
+built on the views of an earlier slice. Every miss stands in
+`signoff/pending` with its figure and cause.
 
-Closed so far: the slice's hold, `rtl`, `drc`, `lvs` and clock slew, and
-its routing at the SRAM pin edges (the heap SRAM pairs are clean); the top built on the final
-slice views, its global route (822 to 194 overflows), its port timing
-(-207.8 to -7.2 ps), `test_mode` buffered, isolation cells at every slice
-output, and its IR drop (1.85% of 2.1%); the skew between the levels on
-every boundary path in flat timing; the acceptance BIST on the final
-netlists of the earlier runs; the IR sum of both levels (2.64% of 3% on
-`VDD_SW`, run ir-sum-2 on the earlier slice); `make handoff` on the final
-databases of the earlier runs. The UPF check passed on those databases
-before its test-mode item was added; with it, it fails on the top (see
-below).
+Closed so far: at the slice, hold, `rtl`, `drc`, `lvs`, clock slew,
+routing (the run store SRAM's markers, by an M5 strip along the SRAMs'
+plain edges) and IR (the SRAM clock leaf buffers moved off the rows'
+keep-out ends), scan flush and four-state reset on its final netlist; at
+the top, isolation cells at every slice output that now take the RTL's
+clamp pass term with `test_mode` (commit d7a8c79), the power grid drawn
+within the deck's M9 and M6 width rules, and a first global route without
+overflow on the new slice's views (top-route-4); the acceptance BIST on the
+final netlists of the earlier runs; the IR sum of both levels (run ir-sum-2,
+earlier slice); `make handoff` on the final databases of the earlier runs.
 
-Open, with the cause found for each and the fix that needs the levels built
-again (records in `runs/`):
+Open, with the cause found for each (records in `runs/`):
 
-- slice setup -6.1 ps at SS on one input-budget endpoint and 49 slew pins
-  (worst 396.6 ps), without repair after routing (`slice-route-3.rst`).
-- slice routing: 2 M4 markers at run store SRAM B (x 79.3 um), cause not
-  yet traced.
-- slice IR: 0.320% on VDD at an SRAM clock leaf buffer beside the west heap
-  SRAM column, against 0.3%; the drop map there has not yet been read.
-- slice `record`: `runs/signoff.csv` holds slice-route-2's figures; the
-  sign-off was not repeated with `--record`.
-- top hold -64.1 ps at SS and -48.5 ps at FF (`axi_clk` into the job
-  control), 186 slew pins, 1 clock pin at 83.1 ps of slew, 2 router markers
-  at the east slices' edge. The ECO stage now routes the repaired top from
-  a new global route (run top-eco-3: 6 markers, hold -12.5 ps at SS, but
-  setup -85.4 ps on its new wires), so it needs a second repair on its own
-  wires before it can give the final database (`slice-eco.rst`).
-- top DRC in the power grid: M6.W.2 (1,073, via stacks under the 1.2 and
-  0.7 um straps) and M9.W.5 (26, straps at the 2 um limit). The grid script
-  now draws M9 in straps of at most 2 um and 6-row via arrays, but its own
-  drop estimate rose (VDD 2.31%, VSS 3.19% at 6 um against 1.84% and 2.32%
-  for the earlier grid on the same floorplan), so the spine and VSS straps
-  need strengthening before the top is built again
-  (`flow-top-power-grid.rst`).
-- the top's scan flush fails on every slice chain, and the UPF check's
-  test-mode item with it: the isolation cells' enable lacks the `test_mode`
-  term of the RTL clamp (`own-checks.rst`). A fix in the isolation script
-  stopped the top's placement in a trial (RSZ-2008) and is not in the flow
-  (`flow-top-power-grid.rst`).
-- the acceptance power cycle fails on the final netlists: `scan_out` is
-  unknown for 3 cycles as the clamps open, because the RTL passes the slice
-  chains to `scan_out` without gating by `test_mode`
-  (`acceptance-netlist.rst`). The RTL fix (gating by `test_mode`) is in
-  commit 303d489; the top has not been built again and the run not
-  repeated.
-- plan targets: 103.4 ps of skew across one slice's pins at SS (100 ps).
+- slice setup -2.8 ps at SS on `out_ready` into the output counter (790 ps
+  of input budget leave 288 ps for seven logic levels), 44 slew pins (worst
+  350.1 ps) and one capacitance pin, without repair after routing: the ECO
+  stage's own route does not converge (`slice-eco.rst`).
+- the top: hold, slew and clock slew misses, DRC in the grid, the scan flush
+  and the UPF check's test-mode item were measured on run top-route-2 and
+  its isolation cells; each has its fix in the flow and waits for run
+  top-route-4 to be judged.
+- the acceptance power cycle on netlists: the RTL fix (commit 303d489) and
+  the isolation fix are in, the run is not yet repeated on new netlists.
+- plan targets: 103.4 ps of skew across one slice's pins at SS (100 ps),
+  measured on run top-route-2.
 - the top's scan chains (3,890 and 171 flops), which the specification's
   rules keep apart (`top-scan-balance.rst`).
 - release 1.0, which waits for sign-off.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | routed and extracted: WNS -6.1 ps at SS (1 of 24,900 endpoints, `out_ready` input budget); +101.1 ps at TT, +151.7 ps at FF | slice-route-3, 303d489 |
-| hold, slice | met at every corner | +18.4 ps SS, +8.5 ps TT, +2.3 ps FF | slice-route-3, 303d489 |
+| core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | routed and extracted: WNS -2.8 ps at SS (1 of 24,900 endpoints, `out_ready` input budget); +102.4 ps at TT, +151.7 ps at FF | slice-route-5, signoff-slice-6 (02a7740) |
+| hold, slice | met at every corner | +14.2 ps SS, +5.9 ps TT, +0.8 ps FF | slice-route-5 (7ff1748) |
 | core clock, top | as above, with the slice's final view | setup -7.2 ps at SS (`nic_link_up`, 2 endpoints), +136.8 ps TT, +220.2 ps FF; hold -64.1 ps SS, -54.2 ps TT, -48.5 ps FF | sign-off of top-route-2, 9bce606 |
 | flat timing | both levels with their parasitics, every mode, SS and FF | fails on each level's own misses; every path across a slice pin meets setup at SS by 80.9 ps and hold at FF by 12.8 ps | own checks, 9bce606 |
 | exchange step | at most 1,800 cycles | 1,670 cycles (`FIGURE exchange_cycles`) | sign-off, 9bce606 |
 | bench | all runs pass at both levels | slice 15 of 15, top 16 of 16; gatesim 24 of 24 on each final netlist | sign-off, ef1db6c and 9bce606 |
 | coverage | 90% of lines and branches | slice 99.25% and 99.17%, top 99.38% and 98.86% | sign-off function runs, dfd3ded |
 | mutants | 26 of 30 and 14 of 20 | slice 27 and 16, top 26 and 16; survivors listed by the runs | sign-off, ef1db6c and 9bce606 |
-| slice size | 72,000 cells (planned) | 71,638 cells at synthesis; 72,456 placed and routed | slice-route-3, 303d489 |
+| slice size | 72,000 cells (planned) | 71,638 cells at synthesis | signoff-slice-6, 02a7740 |
 | top size | 19,000 cells (planned) | 18,732 cells at synthesis, 22,603 placed | sign-off of top-route-2, 9bce606 |
 | utilization | 53% | slice 53.4% of its core, top 57.6% of the spine | plan targets, 9bce606 |
 | outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square, die 365.58 x 341.01 um | plan targets, 9bce606 |
-| M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) in the slice's grid script; plan targets not run on this build | pdn log of slice-route-3, 303d489 |
+| M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) in the slice's grid script; plan targets not run on this build | pdn log of slice-route-5 (grid stage shared with slice-route-4), d7a8c79 |
 | SLVT share | at most 25% of cells | 0% at both levels | plan targets, 9bce606 |
-| clock trees | slew at most 60 ps at typical | slice passes (38.3 ps); top 83.1 ps on 1 pin | sign-off, slice-route-3 (303d489) and top-route-2 (9bce606) |
+| clock trees | slew at most 60 ps at typical | slice passes; top 83.1 ps on 1 pin | signoff-slice-6 (02a7740) and top-route-2 (9bce606) |
 | skew between the levels | 100 ps (plan) | 79.9 to 103.4 ps across the slice pins at SS, 32.4 to 38.2 ps at FF | plan targets, 9bce606 |
-| IR drop, slice | 0.3% | 0.320% VDD (at `clkbuf_sram_9`), 0.287% VSS | slice-route-3, 303d489 |
+| IR drop, slice | 0.3% | 0.238% VDD, 0.235% VSS (heap SRAM nodes) | signoff-slice-5, 7ff1748 |
 | IR drop, top | 2.1% | 1.85% (12.97 mV) | sign-off, 9bce606 |
 | IR drop, both levels | 3% at 1.25 times the workload | `VDD_SW` 2.64%, `VSS` 2.54%, `VDD` 1.22% | ir-sum-2, 0c7d576 |
-| detailed routing | no marker | slice 2 M4 markers at a run store SRAM; top 2 | sign-off, slice-route-3 (303d489) and top-route-2 (9bce606) |
-| LVS | clean | slice clean; top clean with the slices traced to their pins | sign-off, slice-route-3 (303d489) and top-route-2 (9bce606) |
-| DRC | clean | slice passes on 58 of 289 windows; top 1,073 M6.W.2 and 26 M9.W.5 in its grid on 259 of 1,295 windows | sign-off, ef1db6c and 9bce606 |
+| detailed routing | no marker | slice none; top 2 | signoff-slice-6 (02a7740) and top-route-2 (9bce606) |
+| LVS | clean | slice clean; top clean with the slices traced to their pins | signoff-slice-6 (02a7740) and top-route-2 (9bce606) |
+| DRC | clean | slice passes on 58 of 289 windows; top 1,073 M6.W.2 and 26 M9.W.5 in its grid on 259 of 1,295 windows | signoff-slice-6 (02a7740) and 9bce606 |
 | acceptance | power cycle and BIST on the final netlists | BIST passes and catches both stuck bits; the power cycle fails (`scan_out` unknown for 3 cycles) | acceptance-netlist.rst, dfd3ded |
-| sign-off | SIGNOFF PASS | slice OPEN (23 passed), top FAIL on two stale rows (21 passed), open at both levels | sign-off with `--record`, 1997b39 and 9bce606 |
+| sign-off | SIGNOFF PASS | slice OPEN (26 passed; slack, electrical); top FAIL on two stale rows (21 passed, run top-route-2) | signoff-slice-6 (02a7740) and 9bce606 |
 
 The runs are recorded in `runs/` and indexed in `runs/index.rst`; the
 sign-off figures are in `runs/signoff.csv`. Timing figures use the SRAMs'

@@ -53,3 +53,37 @@ first one's result. The run was stopped at detailed routing.
 The top is now routed like the slice: ``-allow_congestion`` left the top's
 route settings (Makefile), so its global route must end clean, and the
 repair reroutes only the changed nets (the incremental route).
+
+top-route-4 (slice views of run slice-route-5, commit 8b63e1b)
+-------------------------------------------------------------
+
+Synthesis 12 s, floorplan 11 s, pdn 193 s, scan 19 s, place 115 s, CTS
+321 s. The grid script's bump estimate (``reports/ir_sizing.txt``) kept
+6 um of M9 per net (3 pairs of 2 um straps in each 25 um, 4 pairs in the
+spine): at the cells VDD 2.30% and VSS 2.73%, at the slice nodes VDD_SW
+2.46%; sign-off's IR, fed at the M9 pins, was not reached. CTS: registers
+at SS 456.4 to 572.4 ps (mean 506.7 ps), at FF 228.5 to 296.4 ps; worst
+register clock pin slew 53.8 ps at SS; 1,050 hold cells.
+
+The first global route ended without overflow (0 on every layer, 1 min
+24 s). Before the repair: setup +32.5 ps, hold -23.5 ps (TNS -1.29 ns) at
+SS. The repair in the incremental route took 28 minutes: ``repair_design``
+4 slew violations (6 buffers), no setup violation, hold repair of 324
+endpoints to +5.0 ps with 391 cells added, each round legalized and
+rerouted incrementally (16 legalizations). The incremental route of the
+changed nets then stopped after 28 minutes more::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: route.tcl, 150 GRT-0232
+
+So neither way of repairing at global route works on the top yet: the whole
+reroute after the repair leaves overflow (112, first attempt above) and
+undoes the hold repair, and the incremental route cannot place the repair's
+hold buffers in the spine without overflow. The top's final database was not
+built in this session. Two ways are open for the next run: hold repair at
+the tree stage against a margin that covers the step from placement to
+global-route parasitics (the top lost 28.5 ps of hold between the two), so
+that the repair at global route has little to add; or a repair after
+detailed routing whose route converges (the ECO stage). A scratch top routed
+from the clean first route without the repair (run top-n, below, if it
+finished) measures the rest of the top on the new slice.

@@ -28,9 +28,12 @@ commit 02a7740): `SIGNOFF OPEN`, 26 checks passed, open only `slack`
 (setup -2.8 ps at SS on one input-budget endpoint) and `electrical` (44
 slew pins and one capacitance pin), neither repaired after routing. Its
 routing (no router marker), IR (0.238% of 0.3%), DRC, LVS, clocks, gate
-simulation, mutants and coverage pass. The top is being built again on that
-slice's final views (run top-route-4, `runs/top-route-4.rst`); until it
-lands, the top's figures below come from run top-route-2 (routed with the
+simulation, mutants and coverage pass. The top was built again on that
+slice's final views in run top-route-4 (`runs/top-route-4.rst`): its
+global route ended without overflow for the first time, and the repair at
+global route then stopped in the incremental route of its hold buffers
+(GRT-0232), so the top has no new routed database. The top's figures below
+come from run top-route-2 (routed with the
 flow of 645a43a, final database and GDS at 9bce606, 21 checks passed),
 built on the views of an earlier slice. Every miss stands in
 `signoff/pending` with its figure and cause.
@@ -41,8 +44,8 @@ plain edges) and IR (the SRAM clock leaf buffers moved off the rows'
 keep-out ends), scan flush and four-state reset on its final netlist; at
 the top, isolation cells at every slice output that now take the RTL's
 clamp pass term with `test_mode` (commit d7a8c79), the power grid drawn
-within the deck's M9 and M6 width rules, and a first global route without
-overflow on the new slice's views (top-route-4); the acceptance BIST on the
+within the deck's M9 and M6 width rules, and a global route without overflow on
+the new slice's views (top-route-4, before its repair); the acceptance BIST on the
 final netlists of the earlier runs; the IR sum of both levels (run ir-sum-2,
 earlier slice); `make handoff` on the final databases of the earlier runs.
 
@@ -52,10 +55,13 @@ Open, with the cause found for each (records in `runs/`):
   of input budget leave 288 ps for seven logic levels), 44 slew pins (worst
   350.1 ps) and one capacitance pin, without repair after routing: the ECO
   stage's own route does not converge (`slice-eco.rst`).
+- the top's repair at global route: the incremental route cannot place its
+  391 hold cells in the spine without overflow, and routing whole again
+  undoes the hold repair (`top-route-4.rst`).
 - the top: hold, slew and clock slew misses, DRC in the grid, the scan flush
   and the UPF check's test-mode item were measured on run top-route-2 and
-  its isolation cells; each has its fix in the flow and waits for run
-  top-route-4 to be judged.
+  its isolation cells; the grid and isolation fixes are in the flow and
+  wait for a routed top to be judged.
 - the acceptance power cycle on netlists: the RTL fix (commit 303d489) and
   the isolation fix are in, the run is not yet repeated on new netlists.
 - plan targets: 103.4 ps of skew across one slice's pins at SS (100 ps),

@@ -15,8 +15,9 @@ slice_env := DESIGN=periyar_slice OUT_DIR=$(slice) FLOW_DIR=flow THREADS=$(THREA
   SDC=constraints/periyar_slice/func.sdc BLOCK_LIBS= BLOCK_LEFS= BLACKBOXES= \
   SCAN_CHAINS='clk {0 1 2 3}' TOP_ROUTING_LAYER=M6 PLACE_DENSITY=0.60
 # The top's global route must end without overflow, as the slice's does: with
-# the slice of run slice-route-5 it routes clean, and the repair at global
-# route then reroutes the changed nets incrementally (flow/route.tcl).
+# the slice of run slice-route-5 its first route is clean, and the repair at
+# global route then reroutes the changed nets incrementally (flow/route.tcl),
+# which in run top-route-4 stopped on congestion (GRT-0232); still open.
 top_env := DESIGN=periyar_top OUT_DIR=$(top) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_top/func.sdc BLOCK_LIBS=$(slice)/periyar_slice_ss.lib BLOCK_LEFS=$(slice)/periyar_slice.lef \
   BLACKBOXES=periyar_slice \

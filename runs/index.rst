@@ -91,6 +91,11 @@ top-groute-m           7ff1748      top         global     -17.9       -0.03   -
                                                 again
 slice-route-5          7ff1748      slice       routed,    -2.8        -0.00   +0.8 (FF)   0 router      slice-route-5.rst
                                                 extracted                                  markers
+top-route-4            8b63e1b      top         global     +32.5       0       -23.5       0 overflows;  top-route-4.rst
+                                                route                                      repair's
+                                                (before                                    incremental
+                                                repair)                                    route stopped
+                                                                                           (GRT-0232)
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:

@@ -61,3 +61,24 @@ that the head drops again, one is a redundant term (``stage_active[5]``
 implies ``held_pulse[4]``), one is cleared by the heap clear before every
 use, and one skips 32 BIST addresses in the descending passes, which only a
 coupling-fault model of the memory would show.
+
+Slice survivors in runs signoff-slice-4 to -6
+---------------------------------------------
+
+The sign-off's mutant check passed on the slice in each of these runs and
+names three survivors of its draw over all modules:
+
+- ``rtl/slice/fp32_add.sv:52``, bit 2 of the constant in
+  ``a_minus_b > 8'd26`` inverted (26 becomes 30). For exponent differences
+  of 27 to 30 the shift is then 27 to 30 instead of 26, which leaves the
+  26-bit aligned mantissa at zero either way, but the sticky term
+  (trailing zeros below shift - 2) changes where the smaller operand is zero:
+  24 trailing zeros stand below 25 to 28, not below 24. A sum of +0 and a
+  value with a biased exponent of 27 to 30 would show it, if the sticky bit
+  then changes the rounding. No such case is in the bench yet.
+- ``rtl/slice/topk_heap.sv:244``, ``held_pulse[level] <= 1'b0`` stuck at 0.
+- ``rtl/slice/rank_compare.sv:26``, an equality bit of the head compare
+  stuck at 0 (ties of magnitude, as in the earlier runs).
+
+None of the three was given a better test in this session; they stay listed
+here as misses of the bench.

@@ -87,3 +87,45 @@ that the repair at global route has little to add; or a repair after
 detailed routing whose route converges (the ECO stage). A scratch top routed
 from the clean first route without the repair (run top-n, below, if it
 finished) measures the rest of the top on the new slice.
+
+Run top-n (scratch, not built by make)
+--------------------------------------
+
+To measure the rest of the top on the new slice, the CTS database of
+top-route-4 was copied to a scratch folder and routed there with a copy of
+``flow/route.tcl`` from which the repair at global route was cut out (no
+other change), then routed in detail, finalized and reported with the
+flow's own scripts (64 iterations allowed, 8 threads). It is not a
+product of ``make`` and not a final database: it stands for the top as
+built from a clean global route without any timing repair after CTS.
+
+- Global route: no overflow (115 s). Detailed route 793 s: markers by
+  iteration 7,990, 1,033, 632, 36, 5, then 4 to the end: M6 spacing between
+  top nets and the west edge of ``u_slice_2`` and ``u_slice_3`` at
+  x 198.414 um (the row of run top-route-2, one more).
+- Timing after extraction: setup at SS -14.5 ps (3 tile output endpoints,
+  ``tile_out_data[28]``), hold -35.8 ps at SS, -25.0 ps at TT and -20.3 ps
+  at FF (``config_k[2]_reg`` into ``cmd_k[2]_reg``, the ``axi_clk`` to
+  ``clk`` paths of the earlier runs), 99 slew pins at SS (worst 396 ps),
+  22 at TT, 26 at FF. These are the misses that the repair at global route
+  was to take.
+- ``signoff run signoff/periyar_top.toml -D out=<scratch> --out <scratch>``:
+  IR passes (VDD 0.940% at ``wire5315``, VDD_SW 1.577% at the node of
+  ``u_slice_2``, VSS 1.434% at ``u_slice_0``, against 2.1%), on the grid
+  drawn within M9.W.5 and M6.W.2; clock slew passes (its pending row found
+  nothing); rtl, equiv, bench, gatesim, coverage, grid and crossings pass;
+  slack, electrical and routing stay open as listed above.
+- ``make scan-flush-top`` on its netlist: **SCAN FLUSH PASS**, 18 chains
+  (16 slice chains of 3,016 flops, 3,899 and 171 in the top's two), 52,326
+  scan flops. The isolation cells with the RTL's pass term fix the fault of
+  the own checks' row.
+- ``make upf-check`` on its database: **0 failed**, the test-mode item
+  (``--test-open test_mode=1``) included.
+- ``make power-cycle`` on its netlist with the slice of run slice-route-5:
+  **fails**. A slice control output, ``u_slice_1.peer_ready``, is unknown at
+  cycle 605 with the clamps open (during job 5, before the power-down
+  request is served), and from cycle 898 the clamp enable and the top's
+  outputs are unknown. The run on the netlists of slice-route-2 and
+  top-route-2 did not show this; the slice's netlist has changed since
+  (71,638 cells at synthesis against 68,319). The cause was not traced in
+  this session.

@@ -129,3 +129,16 @@ built from a clean global route without any timing repair after CTS.
   top-route-2 did not show this; the slice's netlist has changed since
   (71,638 cells at synthesis against 68,319). The cause was not traced in
   this session.
+
+The sign-off run on the scratch top ended (2,326 s for its DRC)::
+
+    SIGNOFF FAIL periyar_top (not signed off): 23 passed; failed: drc, clocks, record; open: routing, slack, electrical, levels
+
+``drc`` and ``clocks`` failed only because their pending rows (M6.W.2 and
+M9.W.5 in the grid; clock slew 83.1 ps) found nothing on this database: the
+deck ran on 259 of its 1,295 windows with no M6.W.2 or M9.W.5 marker, so the
+grid drawn within the width rules holds on the windows drawn. ``record``
+failed because runs/signoff.csv holds top-route-2's hold and wire length.
+``levels`` is open because the slice's whole run is OPEN. ``mutants``
+passed. The rows stay, since they describe the top built by make (run
+top-route-2), which this scratch database does not replace.

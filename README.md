@@ -34,8 +34,8 @@ global route ended without overflow for the first time, and the repair at
 global route then stopped in the incremental route of its hold buffers
 (GRT-0232), so the top has no new routed database. A scratch copy routed
 from the clean global route without that repair (run top-n, not built by
-make) passed sign-off's IR (1.58% on VDD_SW), clock, LVS, rtl and gate
-simulation checks and the project's scan flush and UPF check, and showed
+make) passed sign-off's IR (1.58% on VDD_SW), DRC (no grid marker on the
+windows drawn), clock, LVS, rtl and gate simulation checks and the project's scan flush and UPF check, and showed
 hold -35.8 ps at SS, 4 M6 markers and a new power-cycle failure (an unknown
 slice `peer_ready`). The top's figures below come from run top-route-2 (routed with the
 flow of 645a43a, final database and GDS at 9bce606, 21 checks passed),

@@ -96,6 +96,10 @@ top-route-4            8b63e1b      top         global     +32.5       0       -
                                                 (before                                    incremental
                                                 repair)                                    route stopped
                                                                                            (GRT-0232)
+top-n                  8b63e1b      top         routed,    -14.5       -0.03   -35.8 (SS)  scratch, no    top-route-4.rst
+(scratch)              (scratch                 extracted                      -20.3 (FF)  repair after
+                       route.tcl)                                                          CTS; 4 M6
+                                                                                           markers
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -125,4 +129,8 @@ signoff-slice-5        7ff1748      slice       FAIL, 24 passed, with --record: 
                                                 open slack, electrical
 signoff-slice-6        02a7740      slice       OPEN, 26 passed, with --record; open slack (-2.8 ps, 1       slice-route-5.rst
                                                 endpoint), electrical (44 slew pins, 1 capacitance pin)
+signoff-top-n          8b63e1b      top         FAIL, 23 passed (scratch database top-n); drc and clocks    top-route-4.rst
+                       (scratch)                fail only on rows that found nothing, record on
+                                                top-route-2's figures; open routing, slack, electrical,
+                                                levels
 =====================  ===========  ==========  ==========================================================  ==============

@@ -108,7 +108,8 @@ die edge, so that the edge channels run on into the spine. The slices' pins
 lie on the middle of each slice's spine edge, which the SRAMs leave free.
 Stacked at the north end, SRAM 1 faced the north-west slice's pins and
 global routing overflowed there. Every slice output gets an AND gate with
-the sequencer's clamp enable in the spine row beside its pin
+the clamps' pass term (the sequencer's clamp enable or ``test_mode``, the OR
+gate that synthesis built from the RTL) in the spine row beside its pin
 (``flow/periyar_top/isolation.tcl``), because synthesis merged the four
 slices' clamps behind logic that the always-on cells share, and the net
 between pin and gate is kept from repair. Tile ports take the quarters of
@@ -219,8 +220,10 @@ one session, so that hold is repaired at both corners. The SRAM clock pins are
 taken off ``clk`` before ``clock_tree_synthesis``, which would otherwise give
 the SRAMs a macro tree of their own. The tree is built from LVT buffers
 (``BUFx4f`` to ``BUFx12f``, root ``BUFx12f``) in clusters of at most 20 sinks
-within 40 um, with clock wires estimated on M5. Each SRAM then gets a ``BUFx8``
-of its own, driven from the parent net of the nearest leaf buffer, because a
+within 40 um, with clock wires estimated on M5. Each SRAM clock pin then gets
+a buffer of its own, driven from the parent net of the nearest leaf buffer and
+set 4.5 um out from the SRAM's pin edge, clear of the row ends that the
+keep-out cuts (fed from one side, they held the slice's worst IR drop), because a
 heap SRAM's two clock pins (50 fF) on a shared leaf would push that leaf's
 flops past the 60 ps clock slew limit at the typical corner. The SDC is then
 read again with ``::clock_tree_built`` set, so that the port budgets count from
@@ -231,9 +234,13 @@ register clock pin (late at SS, early at FF).
 
 ``flow/route.tcl`` routes signals on M2 to M6, where the M6 band keeps its
 obstructions, and the clock on M4 and M5 below the M6 straps. Trunk nets of
-the tree get twice the default width and spacing on M4 and M5. The
-global-route adjustments are 0.6, 0.45, 0.2, 0.15 and 0.15 on M2 to M6. They
-are set only in this stage, so placement does not read them. The stage writes
+the tree get twice the default spacing on M4 and M5. An M5 strip one pitch
+wide along each SRAM's edge without pins keeps vias off the SRAM's M4
+obstruction. The global-route adjustments are 0.6, 0.45, 0.2, 0.15 and 0.15
+on M2 to M6. They are set only in this stage, so placement does not read
+them. The route must end without overflow. Design rules, setup and hold are
+then repaired on the global route's parasitics, and the changed nets are
+routed again incrementally. The stage writes
 ``7_groute.odb`` and its guides, and reports congestion and wire length per
 layer and timing with global-route parasitics.
 
@@ -250,7 +257,8 @@ mean register arrival, and ahead of the ``axi_clk`` tree until it matches
 buffers of their own, one for each cluster within 20 um
 (``flow/periyar_top/clock_sinks.tcl``). The top builds its tree in clusters
 within 25 um, with buffers every 60 um and levels balanced. Its global route
-ends after 40 rounds and leaves what overflow remains to the detailed router.
+now ends without overflow (run top-route-4), but the incremental route after
+the repair stopped on the spine's hold buffers (GRT-0232); that stays open.
 
 Detailed routing
 ----------------

@@ -101,9 +101,8 @@ foreach net [expr {$clock_rule eq "trunk" ? [$block getNets] : {}}] {
 puts "clock trunk nets with the double rule: $trunk_nets"
 
 # global route
-# The top may end with a little overflow at the south end of the spine,
-# where the tile buses meet the peer-list SRAM, and leaves it to the
-# detailed router; its report lists what was left.
+# Both levels' settings require a route without overflow; the report lists
+# any congestion that stopped it.
 global_route {*}$congestion_args -verbose \
   -congestion_report_file $out_dir/reports/groute_congestion.rpt
 
@@ -128,26 +127,17 @@ report_tns -min >> $before
 puts [exec cat $before]
 unset_case_analysis [get_ports scan_en]
 set cells_before [llength [$block getInsts]]
-# A level whose route may end with overflow (-allow_congestion, the top) is
-# routed again whole after the repair: in the incremental route, the top's
-# repair_design stopped with GRT-0232 (congestion too high) after 35 minutes
-# (run top-route-3).
-set incremental [expr {"-allow_congestion" ni $congestion_args}]
-if {$incremental} {
-  global_route -start_incremental
-}
+# The changed nets are routed again incrementally. Routing the whole level
+# again after the repair was tried on the top and undid its hold repair
+# (record of run top-route-4), so it is not offered.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
-if {$incremental} {
-  global_route -end_incremental {*}$congestion_args \
-    -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
-} else {
-  global_route {*}$congestion_args -verbose \
-    -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
-}
+global_route -end_incremental {*}$congestion_args \
+  -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
 puts "cells added by the repair at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # timing with global-route parasitics

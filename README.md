@@ -40,15 +40,18 @@ hold -35.8 ps at SS, 4 M6 markers and a new power-cycle failure (an unknown
 slice `peer_ready`). The top's figures below come from run top-route-2 (routed with the
 flow of 645a43a, final database and GDS at 9bce606, 21 checks passed),
 built on the views of an earlier slice. Every miss stands in
-`signoff/pending` with its figure and cause.
+`signoff/pending` with its figure and cause. After run slice-route-5 the
+routing stage lost its unused whole-reroute branch (commit 6ff6a19); the
+slice takes the same path, and the next `make` reroutes it once.
 
 Closed so far: at the slice, hold, `rtl`, `drc`, `lvs`, clock slew,
 routing (the run store SRAM's markers, by an M5 strip along the SRAMs'
 plain edges) and IR (the SRAM clock leaf buffers moved off the rows'
 keep-out ends), scan flush and four-state reset on its final netlist; at
 the top, isolation cells at every slice output that now take the RTL's
-clamp pass term with `test_mode` (commit d7a8c79), the power grid drawn
-within the deck's M9 and M6 width rules, and a global route without overflow on
+clamp pass term with `test_mode` (commit d7a8c79) and the power grid drawn
+within the deck's M9 and M6 width rules (both judged on the scratch top of
+run top-n only), and a global route without overflow on
 the new slice's views (top-route-4, before its repair); the acceptance BIST on the
 final netlists of the earlier runs; the IR sum of both levels (run ir-sum-2,
 earlier slice); `make handoff` on the final databases of the earlier runs.
@@ -66,8 +69,11 @@ Open, with the cause found for each (records in `runs/`):
   and the UPF check's test-mode item were measured on run top-route-2 and
   its isolation cells; the grid and isolation fixes are in the flow and
   wait for a routed top to be judged.
-- the acceptance power cycle on netlists: the RTL fix (commit 303d489) and
-  the isolation fix are in, the run is not yet repeated on new netlists.
+- the acceptance power cycle on netlists: with the RTL fix (commit 303d489)
+  and the isolation fix, on the scratch top of run top-n and the slice of
+  run slice-route-5, it now fails earlier: `u_slice_1.peer_ready` is unknown
+  at cycle 605 with the clamps open, and the unknown then reaches the clamp
+  enable; the cause is not yet traced (`top-route-4.rst`).
 - plan targets: 103.4 ps of skew across one slice's pins at SS (100 ps),
   measured on run top-route-2.
 - the top's scan chains (3,890 and 171 flops), which the specification's

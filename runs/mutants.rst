@@ -73,12 +73,72 @@ names three survivors of its draw over all modules:
   of 27 to 30 the shift is then 27 to 30 instead of 26, which leaves the
   26-bit aligned mantissa at zero either way, but the sticky term
   (trailing zeros below shift - 2) changes where the smaller operand is zero:
-  24 trailing zeros stand below 25 to 28, not below 24. A sum of +0 and a
-  value with a biased exponent of 27 to 30 would show it, if the sticky bit
-  then changes the rounding. No such case is in the bench yet.
+  24 trailing zeros stand below 25 to 28, not below 24.
 - ``rtl/slice/topk_heap.sv:244``, ``held_pulse[level] <= 1'b0`` stuck at 0.
 - ``rtl/slice/rank_compare.sv:26``, an equality bit of the head compare
   stuck at 0 (ties of magnitude, as in the earlier runs).
 
-None of the three was given a better test in this session; they stay listed
-here as misses of the bench.
+Within the interface no input at the slice ports can show any of the three, so
+the bench was left as it is. The adder and the compare are closed by formal
+proofs, which ``verif/mutant_proofs/run.py`` repeats: it derives the original,
+mutated and control copies from the RTL, runs Yosys and ABC, and fails when a
+result is missing or differs from the one expected (six results, 8.1 s). The
+held write pulse rests on the argument below and on a reset sweep that ran on
+a scratch copy only and is not in the repository. The slice bench still takes
+25 s, and the mutant check was not run again, since no test changed. Its own
+proof cuts the SRAMs out and knows nothing of index order, so it will go on
+naming these three as survivors.
+
+The adder limit is equivalent for every input. With the smaller operand zero
+and an exponent difference of 27 to 30, the mutant sets the sticky bit of a
+sum that is otherwise exact. In an addition the guard bit stays 0, so nothing
+rounds. In a subtraction the sum falls one sticky unit below the larger
+operand with guard and sticky set, and rounding to nearest restores the larger
+operand (for a mantissa of exactly 1.0 the normalizing shift and the rounding
+carry cancel). Yosys proved the two adders equal with their three stages
+folded into wires, by SAT over all operand pairs, and ABC proved the
+registered adders equal by PDR from a start of zeros with ``advance`` left
+free::
+
+    SAT proof finished - no model found: SUCCESS!
+    Property proved.  Time =     2.15 sec
+
+A limit of 22 in place of 26 fails both checks, the registered one at frame 3,
+which shows that the miters reach the stage.
+
+The held write pulse is equivalent for every input. Without its reset, a 1 in
+``held_pulse[5]`` stays through the reset, up to the first edge after it,
+where it takes ``op_active[5]``, which the reset has cleared. It drives only
+the write enables of the level-5 heap SRAMs and the heap's ``idle``. The slice
+control reads ``idle`` only in PHASE_WAIT, and the same reset holds it in
+PHASE_IDLE. Operations at one level are at least two cycles apart and none
+runs during the reset, so ``held_entry`` and ``held_address`` stay as they
+were for the pulse, and the extra writes repeat the write made at the edge
+where the reset took effect. If BIST held the memory at that edge, that write
+never happened, and the extra writes land in a slot that the reset has made
+invalid. A level-5 word reaches a port only as a valid slot
+(the drain skips invalid halves, and a move carries the valid bit with the
+data) or as a BIST read after the first writing pass of March C-, and a slot
+turns valid only through an operation whose held write rewrites the word. In a
+scratch copy with the mutant in place and the reset of the ``reset`` run moved
+over 46 points of the local reduce, 18 points caught a level-5 pulse. All 357
+extra writes matched the last write to their memory, and every run passed. The
+bench as it stands never asserts the reset on a level-5 pulse.
+
+The head compare is equivalent while entries reach the heap in increasing
+index order. The mutant loses the equality of index bits 23:20 when the queue
+head is compared with the root, so with equal magnitudes and equal index bits
+31:20 the head never ranks above the root. The original differs only where the
+head has the smaller index. The tree merges sorted lists and the combiner sums
+equal indices, so the heap takes the entries of a command in strictly
+increasing index order. Its queue is first in, first out and is cleared with
+the heap, and a valid root therefore always holds a lower index than the head.
+Yosys proved the mutated compare equal to the original wherever the first
+operand has the larger index, and without that condition found equal
+magnitudes with index 0x1001 against 0x10000. A monitor in a scratch copy of
+the heap saw no entry out of order and no head with an index at or below the
+root's in the twelve runs, over 34,941 head compares with a valid root, 353 of
+them ties of magnitude. Only a partner list out of index order could show this
+mutant. The interface requires the partner to send in increasing order, and
+the engine neither checks that nor defines a result for it, so no case was
+written for it.

@@ -49,7 +49,8 @@ module accept_netlist_tb;
     $finish;
   endtask
 
-  // rail model, slice probes and the clamp enable net, written by the runner from the netlists
+  // rail model, the top's start values, isolation gate outputs and the clamp enable net, written by the runner
+  // from the netlists
   int slice_registers;
   int slice_memories;
   logic clamp_enable;
@@ -184,6 +185,23 @@ module accept_netlist_tb;
   int open_reset_edges;
   bit power_on_window;
   int unknown_pin_cycles;
+  int clamped_cycles;
+
+  function automatic string open_isolation();
+    string names;
+    int count;
+    names = "";
+    count = 0;
+    for (int i = 0; i < ISOLATED_OUTPUTS; i++)
+      if (isolated_outputs[i] !== 1'b0) begin
+        if (count < 4)
+          names = {names, names == "" ? "" : ", ", $sformatf("%s is %b", isolated_names[i], isolated_outputs[i])};
+        count++;
+      end
+    if (count > 4)
+      names = {names, $sformatf(" and %0d more", count - 4)};
+    return names;
+  endfunction
 
   always @(negedge clk) begin
     if (checking) begin
@@ -263,6 +281,15 @@ module accept_netlist_tb;
         if (tile_in_ready !== 4'b0)
           fail($sformatf("tile_in_ready %b while the slices are off or in reset", tile_in_ready));
       end
+
+      // every isolation gate holds its clamp value with the clamps closed
+      if (clamp_enable === 1'b1) begin
+        clamped_cycles++;
+        if (isolated_outputs !== '0)
+          fail({"isolated slice outputs not at their clamp value 0 with the clamp enable asserted: ",
+                open_isolation()});
+      end
+
       // From the clamps opening to the next command the slices must show their reset state. Later
       // unknowns are left to the result checks and only counted.
       if (clamp_enable === 1'b0 && slice_pin_known !== '1) begin
@@ -770,6 +797,7 @@ module accept_netlist_tb;
     power_on_window = 1'b0;
     early_open_seen = 1'b0;
     unknown_pin_cycles = 0;
+    clamped_cycles = 0;
     power_ons = 0;
     power_offs = 0;
     jobs_loaded = 0;
@@ -808,6 +836,10 @@ module accept_netlist_tb;
         $display("unknown: %s in %0d cycles, first in cycle %0d", top_name[i], top_unknown[i], top_first_unknown[i]);
     if (unknown_pin_cycles != 0)
       $display("note: slice control outputs unknown with the clamps open in %0d cycles", unknown_pin_cycles);
+    $display("isolation: %0d slice output bits checked for their clamp value 0 in %0d cycles with the clamps closed",
+             ISOLATED_OUTPUTS, clamped_cycles);
+    if (ISOLATED_OUTPUTS == 0 || clamped_cycles == 0)
+      fail("isolation gate outputs were not checked with the clamps closed");
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("ACCEPT PASS");

@@ -14,17 +14,27 @@ top := build/periyar_top
 slice_env := DESIGN=periyar_slice OUT_DIR=$(slice) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_slice/func.sdc BLOCK_LIBS= BLOCK_LEFS= BLACKBOXES= \
   SCAN_CHAINS='clk {0 1 2 3}' TOP_ROUTING_LAYER=M6 PLACE_DENSITY=0.60
-# The top's global route must end without overflow, as the slice's does: with
-# the slice of run slice-route-5 its first route is clean, and the repair at
-# global route then reroutes the changed nets incrementally (flow/route.tcl),
-# which in run top-route-4 stopped on congestion (GRT-0232); still open.
+# The top's global route must end without overflow, as the slice's does. Its
+# tree is balanced and repaired on global-route wires (flow/cts.tcl), since
+# the placement estimate put clk 57 ps and axi_clk 26 ps early and left the
+# repair at global route more hold cells than its incremental route could fit
+# (run top-route-4). Global-route wires still put clk 23 ps and axi_clk 8 ps
+# early against the routed top, so hold from axi_clk into clk is repaired
+# with 15 ps over the clocks' 8 ps of uncertainty. The NIC inputs' hold
+# chains (about 650 buffers for the receive data into the peer-list SRAM's
+# write registers) crowd the spine's north end, where the slice's layer
+# adjustments left the first route with 163 overflows, and 0.1 on M4 and
+# 0.05 on M5 still 69 once the tree stage's second repair had added its
+# cells, so the top keeps no reserve on M5, 0.05 on M4 and 0.1 on M6, and
+# gives the router 100 rounds (run record top-route-5).
 top_env := DESIGN=periyar_top OUT_DIR=$(top) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_top/func.sdc BLOCK_LIBS=$(slice)/periyar_slice_ss.lib BLOCK_LEFS=$(slice)/periyar_slice.lef \
   BLACKBOXES=periyar_slice \
   SCAN_CHAINS='clk {16} axi_clk {17}' TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 \
   CTS_ARGS='-sink_clustering_max_diameter 25 -distance_between_buffers 60 -balance_levels' BALANCE_CLOCKS='axi_clk clk' \
   SLICE_CLOCK_SS=$(slice)/reports/clock_ss.txt SLICE_CLOCK_FF=$(slice)/reports/clock_ff.txt \
-  GROUTE_ARGS='-congestion_iterations 40' CLOCK_RULE=none
+  GROUTE_ARGS='-congestion_iterations 100' CLOCK_RULE=none \
+  CTS_GLOBAL_ROUTE=1 CROSS_HOLD_UNCERTAINTY='axi_clk clk 23' LAYER_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.05 M5 0 M6 0.1'
 
 slice_sdc := $(wildcard constraints/periyar_slice/*.sdc)
 top_sdc := $(wildcard constraints/periyar_top/*.sdc)

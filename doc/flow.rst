@@ -256,9 +256,35 @@ mean register arrival, and ahead of the ``axi_clk`` tree until it matches
 ``clk``. Register clock pins more than 30 um from their tree buffer get leaf
 buffers of their own, one for each cluster within 20 um
 (``flow/periyar_top/clock_sinks.tcl``). The top builds its tree in clusters
-within 25 um, with buffers every 60 um and levels balanced. Its global route
-now ends without overflow (run top-route-4), but the incremental route after
-the repair stopped on the spine's hold buffers (GRT-0232); that stays open.
+within 25 um, with buffers every 60 um and levels balanced.
+
+The placement estimate of the top's clock wires falls far short of the
+routed wires: in a routed top, clk reached its registers 57 ps later on the
+mean than the estimate and ``axi_clk`` 26 ps later, mostly on the long trunk
+nets from the port to the spine, and no scale of the wire resistance closes
+the gap between the two trees. The top therefore sets ``CTS_GLOBAL_ROUTE``.
+Its tree stage then routes the level globally, sets both delay chains again
+by whole buffers on the global-route wires, and repairs on those wires. The
+global route's parasitics are written as SPEF and read back over a
+placement estimate, so that the nets a repair changes are estimated from
+placement. A repair that calls the incremental global route after every
+change had taken a quarter of an hour without finishing a step. The
+placement estimate also clears the nets that the tree's edits left marked
+as changed, on which the repair otherwise stops (EST-0104). The top is then
+routed globally a second time, with its first hold cells, and design rules,
+setup and hold are repaired once more, because the first cells alone moved
+111 endpoints to as low as -13.5 ps. The routing stage routes such a level
+again from the start and does not repair it, since the top's incremental
+route stopped on congestion even for 118 hold cells (GRT-0232).
+
+Global-route wires still put clk 23 ps and ``axi_clk`` 8 ps early against
+the routed top, so the top repairs hold from ``axi_clk`` into clk with a
+hold uncertainty of 23 ps in place of the SDC's 8 ps
+(``CROSS_HOLD_UNCERTAINTY``, ``flow/hold_margins.tcl``). The sign-off
+reports use the SDC's own figure. The NIC inputs' hold chains, about 650
+buffers for the receive data into the peer-list SRAM's write registers,
+crowd the spine's north end, where the slice's adjustments left 163
+overflows, so the top adjusts M4 by 0.1 and M5 by 0.05.
 
 Detailed routing
 ----------------

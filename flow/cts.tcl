@@ -253,23 +253,78 @@ if {[info exists ::env(BALANCE_CLOCKS)]} {
   delay_branch [[$block findBTerm $follower] getNet] {} $follower [mean_arrival $leader] ${follower}_delay
 }
 
+# clock arrivals on global-route wires
+# The placement estimate of the top's clock wires came out far short: in the
+# routed scratch top of run top-route-4, clk reached its registers 57 ps
+# later than the tree stage's estimate on the mean and axi_clk 26 ps later
+# (most of it on the long trunk nets from the port to the spine), so hold
+# from axi_clk into clk went from +8 to -36 ps and the repair at global route
+# had 391 cells to add, which its incremental route could not fit (GRT-0232).
+# Where a level asks for it, the level is therefore routed globally here, the
+# delay chains are set again on those wires, and the repair below works on
+# their parasitics, read back as SPEF so that the cells it adds are estimated
+# from placement (a repair with the incremental global route took over 15
+# minutes without a step). This route serves for parasitics only: the
+# routing stage routes the level again from the start, so an overflow here
+# stops nothing.
+set parasitics placement
+if {[info exists ::env(CTS_GLOBAL_ROUTE)]} {
+  set parasitics spef
+  detailed_placement
+  source $::env(FLOW_DIR)/groute_settings.tcl
+  global_route {*}$congestion_args -allow_congestion
+  estimate_parasitics -global_routing
+  if {[llength $early_gates]} {
+    set slice_registers [expr {[gate_arrival $early_gates arrival_max_rise] + $slice_tree}]
+    set top_registers [mean_arrival clk arrival_max_rise $boundary]
+    puts [format "on global-route wires: clk boundary registers %.1f ps, slice registers %.1f ps at SS" \
+      $top_registers $slice_registers]
+    global_route -start_incremental
+    trim_chain clk_delay [expr {$top_registers - $slice_registers}]
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  if {[info exists ::env(BALANCE_CLOCKS)]} {
+    set lead [expr {[mean_arrival $follower] - [mean_arrival $leader]}]
+    global_route -start_incremental
+    trim_chain ${follower}_delay $lead
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts [format "on global-route wires: %s registers %.1f ps, %s registers %.1f ps at SS" \
+      $follower [mean_arrival $follower] $leader [mean_arrival $leader]]
+  }
+
+  # The placement estimate comes first, so that nets the repair changes are
+  # estimated from placement and the rest keep their routed parasitics.
+  estimate_parasitics -global_routing -spef_file $out_dir/cts_groute.spef
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/cts_groute_$corner.spef
+  }
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_rc -clock -layer M5
 
-detailed_placement
-estimate_parasitics -placement
+if {$parasitics eq "placement"} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew > $out_dir/reports/cts_skew_before_repair.txt
 
 # timing repair
 # scan_en is freed so that the shift paths get their hold buffers, as in
-# placement.
+# placement. The hold margin is the level's own where it sets one, and a
+# level can widen the hold uncertainty between two clocks for the repair
+# (both in flow/route.tcl as well).
 unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_DIR)/hold_margins.tcl
 set cells_before_setup [llength [$block getInsts]]
 repair_timing -setup -setup_margin 5
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set setup_cells [expr {$cells_before_hold - $cells_before_setup}]
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
@@ -278,9 +333,39 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# second pass on routed wires
+# The first pass's hold cells change the route, and the routing stage's
+# global route then put 111 endpoints of the top at up to -13.5 ps, whose 118
+# hold cells its incremental route could not fit (GRT-0232, run top-route-5).
+# Design rules, setup and hold are therefore repaired once more here on a
+# route that holds them, and the routing stage leaves such a level without
+# repair.
+if {$parasitics eq "spef"} {
+  global_route {*}$congestion_args -allow_congestion
+  estimate_parasitics -global_routing -spef_file $out_dir/cts_groute.spef
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/cts_groute_$corner.spef
+  }
+  set cells_before_second [llength [$block getInsts]]
+  repair_design
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  set second_cells [expr {[llength [$block getInsts]] - $cells_before_second}]
+  puts "cells added by the second repair: $second_cells"
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+}
+
 # reports
+# On routed parasitics the nets keep them, and those that placement moved
+# are a little stale.
+unset_hold_margins
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+}
 set report $out_dir/reports/cts_timing.txt
 report_worst_slack -max > $report
 report_tns -max >> $report
@@ -338,6 +423,9 @@ foreach inst [$block getInsts] {
 puts $clock_report "clock buffers $clock_cells"
 puts $clock_report "cells added by setup repair $setup_cells"
 puts $clock_report "cells added by hold repair $hold_cells"
+if {$parasitics eq "spef"} {
+  puts $clock_report "cells added by the second repair $second_cells"
+}
 close $clock_report
 puts [exec cat $out_dir/reports/cts_clock.txt]
 puts [exec cat $report]

@@ -130,14 +130,21 @@ set cells_before [llength [$block getInsts]]
 # The changed nets are routed again incrementally. Routing the whole level
 # again after the repair was tried on the top and undid its hold repair
 # (record of run top-route-4), so it is not offered.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-detailed_placement
-check_placement -verbose
-global_route -end_incremental {*}$congestion_args \
-  -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
+# A level whose tree stage repaired on global-route wires (CTS_GLOBAL_ROUTE)
+# is not repaired here: the top's incremental route stopped on congestion
+# even for 118 hold cells (GRT-0232, runs top-route-4 and top-route-5).
+if {![info exists ::env(CTS_GLOBAL_ROUTE)]} {
+  source $::env(FLOW_DIR)/hold_margins.tcl
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental {*}$congestion_args \
+    -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
+  unset_hold_margins
+}
 puts "cells added by the repair at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # timing with global-route parasitics

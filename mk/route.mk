@@ -41,13 +41,13 @@ final-$(1): $$($(1))/6_final.odb
 report-$(1): $$($(1))/reports/final_ss.txt $$($(1))/reports/final_tt.txt $$($(1))/reports/final_ff.txt
 gds-$(1): $$($(1))/6_final.gds
 
-$$($(1))/stamps/cts: flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/5_place.odb $$($(1)_views) FORCE
+$$($(1))/stamps/cts: flow/cts.tcl flow/clock_balance.tcl flow/hold_margins.tcl flow/groute_settings.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/5_place.odb $$($(1)_views) FORCE
 	$$(call stamp,$$($(1)_env))
 $$($(1))/6_cts.odb: $$($(1))/stamps/cts
 	$$(call run_stage,$$($(1)),$$($(1)_env),cts,$$(OPENROAD) flow/cts.tcl)
 	@cat $$($(1))/reports/cts_clock.txt
 
-$$($(1))/stamps/groute: flow/route.tcl flow/groute_settings.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/6_cts.odb FORCE
+$$($(1))/stamps/groute: flow/route.tcl flow/groute_settings.tcl flow/hold_margins.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/6_cts.odb FORCE
 	$$(call stamp,$$($(1)_env))
 $$($(1))/7_groute.odb: $$($(1))/stamps/groute
 	$$(call run_stage,$$($(1)),$$($(1)_env),groute,$$(OPENROAD) flow/route.tcl)

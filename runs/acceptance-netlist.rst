@@ -245,3 +245,45 @@ Not checked
 
 On the synthesized netlists no design fault was found. On the final
 netlists the power cycle found one (above).
+
+Final netlists of runs slice-route-5 and top-route-5
+----------------------------------------------------
+
+On the scratch top of run top-n the power cycle had failed at cycle 605
+with ``u_slice_1.peer_ready`` unknown. The unknown began in the top, not in
+the slice. Synthesis had folded the synchronous clear of
+``u_nic_exchange.read_beat[1][0]_reg`` into logic of the form
+``(bit | run & land) & (run & !land | !bit)``, which is 0 for either value
+of the flop while the clear holds but stays unknown in four states. The flop
+never left its unknown start, the compare of ``read_beat[1]`` made the peer
+list's valid and last unknown at cycle 603, slice 1 took them, and at cycle
+898 the job control's idle term made the clamp enable unknown. The RTL
+clears the bit, and equivalence passes, so the RTL was left as it is. The
+script now starts the top's 4,080 flops from seeded random values
+(``--seed``, 1 by default), as the sign-off's gate simulation does, while
+the slices keep their unknown start and the rail's forcing.
+
+With that start the bad netlist ``isolation-open`` was no longer caught,
+because no top output shows an open isolation cell while the slices are
+off. The bench now holds every isolation gate's output at 0 in each cycle
+with the clamp enable asserted. The script finds the gates by following
+each slice output bit to the one gate that reads it (360 bits) and fails
+when a bit reaches no gate or several.
+
+==============================  =================================================
+Run (make-built netlists)       Result
+==============================  =================================================
+``make power-cycle``            ``POWER CYCLE PASS: 4509 cycles in 499 s``
+``make power-cycle-mutants``    5 of 5 bad netlists caught, ``isolation-open``
+                                by the isolation check at cycle 5
+``make bist-netlist``           clean ``00000000 00000000``, slice fault
+                                ``08000000 00000000``, peer fault
+                                ``00000000 00000100``, 2,572 cycles each
+==============================  =================================================
+
+The request came at cycle 451 in job 5's exchange step, and job 5 finished
+and returned its 170 entries before the clamps closed at cycle 1287, as the
+specification's power-off sequence requires. Registers read with the slices
+off and after the power-on held their written values, and job 0 then
+returned 534 entries, both checked against the model. The seeds 1 and 2
+were run on the scratch netlists, only seed 1 on these.

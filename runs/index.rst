@@ -100,6 +100,14 @@ top-n                  8b63e1b      top         routed,    -14.5       -0.03   -
 (scratch)              (scratch                 extracted                      -20.3 (FF)  repair after
                        route.tcl)                                                          CTS; 4 M6
                                                                                            markers
+top_g                  42c6ea8      top         global     +28.9       0       -13.5       scratch;      top-route-5.rst
+(scratch)              (settings                route                                      first route
+                       before it)               (before                                    clean, repair
+                                                repair)                                    stopped
+                                                                                           (GRT-0232)
+top-route-5            42c6ea8      top         routed,    -641.8      -0.66   +0.25 (SS)  0 router      top-route-5.rst
+                                                extracted                      -4.3 (FF)   markers; 0
+                                                                                           overflows
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:

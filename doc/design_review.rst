@@ -254,10 +254,12 @@ the edge channels and the top's clock trees gained delay chains.
        30 ps after the mean clock arrival (output minimum delay). The slice
        tree itself was not shortened. The plan derives the skew between the
        levels from the derate, the offset of the means and the spread
-       (Clocking, Skew between the levels). In flat timing of the final
-       databases every path across a slice pin meets setup at SS by 80.9 ps
-       and hold at FF by 12.8 ps, and the skew across one slice's pins is
-       103.4 ps at SS (79.9 to 93.9 ps at the others).
+       (Clocking, Skew between the levels). Since the top's tree is
+       balanced on global-route wires (run top-route-5), the skew across
+       the slices' pins is 73.3 to 78.5 ps at SS and 41.2 to 45.4 ps at FF,
+       and no path across a slice pin misses in flat timing; its misses are
+       the top's own (a detoured NIC output, tile input hold at up to
+       -8.5 ps) and a removal check on ``axi_rst_n`` in shift mode.
      - Flat timing in every mode at SS and FF, and the plan targets'
        cross-level skew.
    * - C2
@@ -291,6 +293,8 @@ the edge channels and the top's clock trees gained delay chains.
        their scan and clock wires into the channels (18,662 global-route
        overflows in a trial), so they stay in the spine and the wires
        between are buffered. The plan and the interface document now say
-       so. The routed top meets every tile and NIC output but
-       ``nic_link_up`` (-7.2 ps at SS).
+       so. In run top-route-5 every tile and NIC output meets setup at
+       SS but three: ``nic_tx_data[97]`` (-641.8 ps), whose wire the global
+       route took round the crowded north end of the spine, and two tile
+       outputs at -10.4 and -5.9 ps. Still open.
      - The top's routed timing at SS on every tile and NIC output.

@@ -216,6 +216,23 @@ M6 pins. The maps of each rail, written by ``scripts/ir_sum.py``, are
 ``runs/ir_sum_VDD_SW.png``, ``runs/ir_sum_VDD.png`` and
 ``runs/ir_sum_VSS.png``.
 
+``make ir-sum`` (run ir-sum-3) read the top's sign-off run signoff-top-7
+(run top-route-5, commit 42c6ea8) and the slice's run signoff-slice-6 (run
+slice-route-5), and gave ``ir sum: 0 failed``. The maps above now come from
+this run, and ``make upf-check`` on the same databases gave ``upf check: 0
+failed`` with the test-mode item.
+
+============================  =====  =======  =====  =====  ===========================
+Rail                          Top    Slice    Sum    Limit  Worst nodes
+============================  =====  =======  =====  =====  ===========================
+VDD_SW to the slices' VDD     1.97%  0.30%    2.27%  3%     top at u_slice_2 (278.6,
+                                                            87.5); slice at a heap SRAM
+VDD to the top's cells        1.08%           1.08%  3%     top wire5315
+VSS from the slices           1.79%  0.29%    2.09%  3%     top at u_slice_0 (86.9,
+                                                            87.1); slice at a heap SRAM
+VSS from the top's cells      1.20%           1.20%  3%     top clkbuf_leaf_98_clk
+============================  =====  =======  =====  =====  ===========================
+
 Not done
 --------
 

@@ -141,4 +141,7 @@ signoff-top-n          8b63e1b      top         FAIL, 23 passed (scratch databas
                        (scratch)                fail only on rows that found nothing, record on
                                                 top-route-2's figures; open routing, slack, electrical,
                                                 levels
+signoff-top-7          42c6ea8      top         FAIL, 23 passed, with --record (run top-route-5); routing,   top-route-5.rst
+                                                drc and clocks failed only on rows that found nothing;
+                                                open slack (-641.8 ps), electrical (69 slew pins), levels
 =====================  ===========  ==========  ==========================================================  ==============

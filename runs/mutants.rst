@@ -142,3 +142,19 @@ them ties of magnitude. Only a partner list out of index order could show this
 mutant. The interface requires the partner to send in increasing order, and
 the engine neither checks that nor defines a result for it, so no case was
 written for it.
+
+Top survivors in run signoff-top-7
+----------------------------------
+
+The sign-off's mutant check passed on the top (commit 42c6ea8) and names
+these survivors. In its draw over all modules: an index-greater bit of a
+heap entry compare (``rank_compare.sv:25``) stuck at 0, a leaf's received
+count bit (``merge_leaf.sv:127``), a bit of the sequencer's next state in
+its clock-enable term (``power_sequencer.sv:96``), and the test-mode term of
+the AXI reset synchronizer into the clamp enable (``test_control.sv:31``).
+In its control draw: another term of the compare (``rank_compare.sv:25``),
+``stage_active`` in the heap's idle (``topk_heap.sv:474``), the heap
+count's reset (``topk_heap.sv:397``) and a BIST address bit in the
+descending passes (``memory_bist.sv:62``). The last three match the
+survivors of run mutants-5 explained above. The first five were not
+analysed in this pass and got no better test; they stay listed here.

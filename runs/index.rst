@@ -78,14 +78,14 @@ top-route-2            9bce606      top         final      -7.2        -0.01   -
 slice-route-3          303d489      slice       routed,    -6.1        -0.01   +2.3 (FF)   4 router      slice-route-3.rst
                                                 extracted                                  markers
 slice-route-4          d7a8c79      slice       routed,    -6.1        -0.01   +2.3 (FF)   repeats       slice-route-4.rst
-                                                extracted                                  slice-route-3
+                                                extracted                                  route-3
 top-route-3            d7a8c79      top         global     +30.9       0       -43.3       stopped:      slice-route-4.rst
-                                                route                                      GRT-0232 in  top-route-4.rst
+                                                route                                      GRT-0232 in   top-route-4.rst
                                                 (before                                    the repair's
                                                 repair)                                    incremental
                                                                                            route
 top-groute-m           7ff1748      top         global     -17.9       -0.03   -12.1       scratch, on   top-route-4.rst
-                       (scratch)                route,                                     slice-route-4
+                       (scratch)                route,                                     route-4
                                                 repaired,                                  views; 192
                                                 routed                                     overflows
                                                 again
@@ -94,7 +94,7 @@ slice-route-5          7ff1748      slice       routed,    -2.8        -0.00   +
 top-route-4            8b63e1b      top         global     +32.5       0       -23.5       0 overflows;  top-route-4.rst
                                                 route                                      repair's
                                                 (before                                    incremental
-                                                repair)                                    route stopped
+                                                repair)                                    stopped
                                                                                            (GRT-0232)
 top-n                  8b63e1b      top         routed,    -14.5       -0.03   -35.8 (SS)  scratch, no    top-route-4.rst
 (scratch)              (scratch                 extracted                      -20.3 (FF)  repair after
@@ -102,7 +102,7 @@ top-n                  8b63e1b      top         routed,    -14.5       -0.03   -
                                                                                            markers
 top_g                  42c6ea8      top         global     +28.9       0       -13.5       scratch;      top-route-5.rst
 (scratch)              (settings                route                                      first route
-                       before it)               (before                                    clean, repair
+                       before it)               (before                                    clean;
                                                 repair)                                    stopped
                                                                                            (GRT-0232)
 top-route-5            42c6ea8      top         routed,    -641.8      -0.66   +0.25 (SS)  0 router      top-route-5.rst

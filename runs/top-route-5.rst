@@ -120,3 +120,60 @@ Slew is over the 320 ps limit on 69 pins at SS, 4 at TT and 3 at FF
 (186, 22 and 18 in run top-route-2), the worst the detoured NIC net and
 then placement buffers of the long nets across the spine (``place3359``
 398.9 ps). One pin is over its capacitance limit (``_17624_/Y`` above).
+
+Run top-route-6: NIC pins spread along the north edge
+-----------------------------------------------------
+
+The detour of run top-route-5 comes from the demand at the spine's north
+end, so the floorplan was tried in scratch runs judged at global route, all
+with the top's settings above:
+
+==========================================  ==============  ===========  =========  ==================
+Variant                                     Global route    Setup, ps    Hold, ps   Hold cells, north
+==========================================  ==============  ===========  =========  ==================
+NIC pins as placed (run top-route-5)        clean after     -1,120.8     -12.2      754
+                                            52 extra rounds
+NIC pins 0.54 um apart over the middle      clean after     +61.3        -4.1       201
+150 um of the north edge                    3 rounds, 48 s
+the same, 0.27 um apart                     clean, 56 s     +72.7        -7.4       392
+north end kept out of global placement      clean after     +79.7        -1.7       785
+                                            19 rounds
+peer-list SRAM 0 20 um further south        stopped                                 
+==========================================  ==============  ===========  =========  ==================
+
+Spread, each receive chain runs from its port buffer in the north channel
+into the spine, and its hold cells land along that way. SRAM 0 moved south
+faced 274 of slice 1's 577 pins instead of 64, and its tree stage's route
+had not finished after 17 minutes. With the pins spread and the slice's
+own adjustments the first route was clean after 7 rounds too, but hold
+before any repair fell to -21.8 ps, so the top's settings stay.
+
+Run top-route-6 (the change in ``flow/periyar_top/pins.tcl``, built by
+``make report-top gds-top``): tree stage 314 s (1,164 and 87 repair cells),
+global route 45 s without overflow (setup +61.3 ps, hold -4.1 ps on one
+endpoint), detailed route 778 s, which ended with one marker::
+
+    violation type: Metal Spacing
+        srcs: inst:u_slice_2 net:u_clamp_2.slice_out_data\[63\]
+        bbox = (198.3790, 137.2160) - (198.4500, 137.2480) on Layer M6
+
+That is an M6 wire 0.07 um from the south-east slice's west edge, the class
+of marker that run top-route-2 left at the east slices' edge.
+
+==========================  ==============  ==============  ==============
+Final, extracted            SS              TT              FF
+==========================  ==============  ==============  ==============
+setup WNS                   -21.1 ps        +165.6 ps       +273.8 ps
+setup endpoints failing     1               0               0
+hold WNS                    +3.2 ps         -0.2 ps         -8.6 ps (-90.2
+                                                            ps TNS)
+slew pins over 320 ps       65              1               1
+capacitance pins over       0               0               0
+==========================  ==============  ==============  ==============
+
+The NIC detour is gone, and with it every NIC miss and the capacitance pin.
+The one setup miss is ``tile_out_data[26]``. Hold at FF is worse than in
+run top-route-5: the worst endpoints are ``u_return_merge.port_valid[0]``
+and four AXI address registers, whose drift between the tree stage's
+global route and the routed top the second repair did not cover. Neither
+level has a repair after routing.

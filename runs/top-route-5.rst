@@ -23,14 +23,14 @@ on the trunk nets from the port to the spine (``wire5314`` 49.4 to 70.5 ps,
 estimated) and on the leaf nets. The late arrival at every register clock
 pin of the routed top, minus the estimate's, at SS:
 
-================================  ===============  =================
-estimate                          clk, mean (range)  axi_clk, mean
-================================  ===============  =================
-placement, clock wires on M5      +57.4 (31 to 74)   +25.7
-placement, M5 resistance x 2      +28.6 (-22 to 47)  -6.9
-placement, M5 resistance x 3      -11.1 (-78 to 17)  -45.0
-global route of the same top      +22.6 (2 to 30)    +7.8
-================================  ===============  =================
+================================  ===================  =============
+Estimate                          clk, mean (range)    axi_clk, mean
+================================  ===================  =============
+placement, clock wires on M5      +57.4 (31 to 74)     +25.7
+placement, M5 resistance x 2      +28.6 (-22 to 47)    -6.9
+placement, M5 resistance x 3      -11.1 (-78 to 17)    -45.0
+global route of the same top      +22.6 (2 to 30)      +7.8
+================================  ===================  =============
 
 No single wire resistance brings both trees to their routed arrivals, since
 the gap between them stays at 32 to 35 ps. The global route does.
@@ -132,7 +132,7 @@ with the top's settings above:
 Variant                                     Global route    Setup, ps    Hold, ps   Hold cells, north
 ==========================================  ==============  ===========  =========  ==================
 NIC pins as placed (run top-route-5)        clean after     -1,120.8     -12.2      754
-                                            52 extra rounds
+                                            52 more rounds
 NIC pins 0.54 um apart over the middle      clean after     +61.3        -4.1       201
 150 um of the north edge                    3 rounds, 48 s
 the same, 0.27 um apart                     clean, 56 s     +72.7        -7.4       392

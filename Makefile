@@ -20,11 +20,13 @@ slice_env := DESIGN=periyar_slice OUT_DIR=$(slice) FLOW_DIR=flow THREADS=$(THREA
 # repair at global route more hold cells than its incremental route could fit
 # (run top-route-4). Global-route wires still put clk 23 ps and axi_clk 8 ps
 # early against the routed top, so hold from axi_clk into clk is repaired
-# with 15 ps over the clocks' 8 ps of uncertainty. The layer adjustments and
-# 100 rounds date from NIC pins packed over the spine, whose hold chains
-# crowded its north end; with the pins spread (flow/periyar_top/pins.tcl) the
-# slice's settings also route clean, but hold before repair fell to -21.8 ps
-# (run record top-route-5).
+# with 15 ps over the clocks' 8 ps of uncertainty. The NIC inputs' hold
+# chains (about 650 buffers for the receive data into the peer-list SRAM's
+# write registers) crowd the spine's north end, where the slice's layer
+# adjustments left the first route with 163 overflows, and 0.1 on M4 and
+# 0.05 on M5 still 69 once the tree stage's second repair had added its
+# cells, so the top keeps no reserve on M5, 0.05 on M4 and 0.1 on M6, and
+# gives the router 100 rounds (run record top-route-5).
 top_env := DESIGN=periyar_top OUT_DIR=$(top) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_top/func.sdc BLOCK_LIBS=$(slice)/periyar_slice_ss.lib BLOCK_LEFS=$(slice)/periyar_slice.lef \
   BLACKBOXES=periyar_slice \

@@ -113,11 +113,8 @@ gate that synthesis built from the RTL) in the spine row beside its pin
 (``flow/periyar_top/isolation.tcl``), because synthesis merged the four
 slices' clamps behind logic that the always-on cells share, and the net
 between pin and gate is kept from repair. Tile ports take the quarters of
-the south edge, NIC ports the middle 150 um of the north edge, 0.54 um
-apart on M5 and M7 and centred on the spine, and control ports the middle
-channel on the east edge. Left to the pin placer, the 279 NIC pins took the
-26 um over the spine, and their port buffers and the receive inputs' hold
-chains filled the spine's north end.
+the south edge, NIC ports the north edge and control ports the middle
+channel on the east edge.
 
 Power grids
 -----------
@@ -284,11 +281,12 @@ Global-route wires still put clk 23 ps and ``axi_clk`` 8 ps early against
 the routed top, so the top repairs hold from ``axi_clk`` into clk with a
 hold uncertainty of 23 ps in place of the SDC's 8 ps
 (``CROSS_HOLD_UNCERTAINTY``, ``flow/hold_margins.tcl``). The sign-off
-reports use the SDC's own figure. The top adjusts M4 by 0.05, M5 by 0 and
-M6 by 0.1 with 100 rounds. Those settings were set while the NIC pins still
-stood together over the spine, and with the pins spread the top's global
-route also ends clean at the slice's settings, but its hold before any
-repair then fell to -21.8 ps, so they were kept.
+reports use the SDC's own figure. The NIC inputs' hold chains, about 650
+buffers for the receive data into the peer-list SRAM's write registers,
+crowd the spine's north end, where the slice's adjustments left 163
+overflows, so the top adjusts M4 by 0.05, M5 by 0 and M6 by 0.1 and gives
+the router 100 rounds. The route then ends clean, but only by taking a few
+NIC nets the long way round.
 
 Detailed routing
 ----------------

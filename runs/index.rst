@@ -108,9 +108,9 @@ top_g                  42c6ea8      top         global     +28.9       0       -
 top-route-5            42c6ea8      top         routed,    -641.8      -0.66   +0.25 (SS)  0 router      top-route-5.rst
                                                 extracted                      -4.3 (FF)   markers; 0
                                                                                            overflows
-top-route-6            after        top         routed,    -21.1       -0.02   +3.2 (SS)   1 M6 marker;  top-route-5.rst
-                       42c6ea8                  extracted                      -8.6 (FF)   NIC pins
-                       (pins.tcl)                                                          spread
+top-route-6            abfe9d6      top         routed,    -21.1       -0.02   +3.2 (SS)   1 M6 marker;  top-route-5.rst
+                       (taken                   extracted                      -8.6 (FF)   NIC pins
+                       back)                                                               spread
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -147,7 +147,7 @@ signoff-top-n          8b63e1b      top         FAIL, 23 passed (scratch databas
 signoff-top-7          42c6ea8      top         FAIL, 23 passed, with --record (run top-route-5); routing,   top-route-5.rst
                                                 drc and clocks failed only on rows that found nothing;
                                                 open slack (-641.8 ps), electrical (69 slew pins), levels
-signoff-top-8          after        top         --only routing,slack,electrical,clocks on run top-route-6:   top-route-5.rst
-                       42c6ea8                  routing 1 marker; open slack (-21.1 ps), electrical (65
-                                                slew pins, 16 unbuffered scan_out ports)
+signoff-top-8          abfe9d6      top         --only routing,slack,electrical,clocks on run top-route-6:   top-route-5.rst
+                                                routing 1 marker; clocks (port skew 84.5 ps, slew 63.5)
+                                                open slack (-21.1 ps), electrical (65 slew pins)
 =====================  ===========  ==========  ==========================================================  ==============

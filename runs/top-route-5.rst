@@ -177,3 +177,18 @@ run top-route-5: the worst endpoints are ``u_return_merge.port_valid[0]``
 and four AXI address registers, whose drift between the tree stage's
 global route and the routed top the second repair did not cover. Neither
 level has a repair after routing.
+
+The narrower checks then ran on this build. ``signoff run --only
+routing,slack,electrical,clocks`` (run signoff-top-8) failed routing on the
+marker above and clocks on two items that run top-route-5 had passed: four
+port registers, the worst ``u_return_merge.port_valid[0]_reg``, 84.5 ps
+from the mean clock arrival at SS against 58.8 ps, and a clock pin at
+63.5 ps at TT (``u_axi_regs.araddr_q[9]_reg``) against 60 ps. The plan
+targets failed on 102.7 and 102.5 ps of skew across the pins of the two
+south slices at SS, and flat timing found hold at -33.5 ps at SS on the
+tile inputs, whose port budgets there count from a slice register. The
+power cycle and the top's scan flush passed on its netlist. Against run
+top-route-5 the spread pins trade one gross setup miss for misses in four
+checks, so the change was taken back and ``make`` builds run top-route-5
+again. The spread stays the way to empty the north end, once the tree
+stage balances the port registers that it moves.

@@ -43,15 +43,15 @@ synthesis to GDS and judged by `signoff run`:
   round the crowded north end of the spine, and -10.4 and -5.9 ps on two
   tile outputs. 69 pins at SS are over the slew limit, and 16 `scan_out`
   ports meet their `test_mode` gates without a buffer.
-- The NIC pins were then spread over the middle 150 um of the north edge
-  (commit after 42c6ea8, `flow/periyar_top/pins.tcl`), which removes the
-  north end's crowding. That top, run top-route-6, was judged only by
-  `signoff run --only routing,slack,electrical,clocks` (run signoff-top-8):
-  setup -21.1 ps at SS on one tile output and met at TT and FF, hold
-  -8.6 ps at FF on 32 endpoints, 65 slew pins at SS and no capacitance pin,
-  and one M6 spacing marker at the south-east slice's west edge. The other
-  checks and the own checks of this README's table were run on
-  top-route-5, not on this build.
+- A trial built by make at commit abfe9d6 spread the NIC pins over the
+  middle 150 um of the north edge (run top-route-6, record
+  `runs/top-route-5.rst`). It removed the crowding and the detour (setup
+  -21.1 ps at SS), but `signoff run --only routing,slack,electrical,clocks`
+  (run signoff-top-8) and the own checks found it worse elsewhere: one M6
+  marker, 4 port registers 84.5 ps from the mean clock (58.8 ps allowed),
+  a clock pin at 63.5 ps at TT, hold -8.6 ps at FF on 32 endpoints and
+  102.7 ps of skew across two slices' pins. The change was taken back, so
+  `make` builds run top-route-5 again.
 
 Closed so far: at the slice, hold, `rtl`, `drc`, `lvs`, clock slew,
 routing and IR, scan flush and four-state reset on its final netlist; at the
@@ -65,10 +65,12 @@ ports (`runs/mutants.rst`, `verif/mutant_proofs/run.py`).
 
 Open, with the cause found for each (records in `runs/`):
 
-- the top's last misses (run top-route-6): one tile output at -21.1 ps,
-  hold at FF (-8.6 ps, 32 endpoints), slew, the unbuffered `scan_out`
-  ports and one routing marker. The top has no repair after its tree stage,
-  since its incremental route stops on congestion (`top-route-5.rst`).
+- the top's north end of the spine: about 650 hold buffers on the NIC
+  receive inputs crowd it, so the global route reaches zero overflow only
+  by detouring a few NIC nets (`top-route-5.rst`). Spreading the NIC pins
+  fixes that and needs its clock and hold side closed before it can stay.
+  The top has no repair after its tree stage, since its incremental route
+  stops on congestion.
 - slice setup -2.8 ps at SS on `out_ready` into the output counter (790 ps
   of input budget leave 288 ps for seven logic levels), 44 slew pins (worst
   350.1 ps) and one capacitance pin, without repair after routing: the ECO

@@ -60,8 +60,9 @@ clocks, `rtl`, gate simulation, the scan flush of all 18 chains, the UPF
 check with its test-mode item, four-state reset, the skew between the
 levels (73.3 to 78.5 ps across the slice pins at SS against 100 ps), and the
 acceptance power cycle and memory BIST on the final netlists of both levels.
-The three survivors of the slice's mutant draw are shown equivalent at the
-ports (`runs/mutants.rst`, `verif/mutant_proofs/run.py`).
+Of the three survivors of the slice's mutant draw, two are proved
+equivalent at the ports (`verif/mutant_proofs/run.py`) and the third is
+argued so (`runs/mutants.rst`).
 
 Open, with the cause found for each (records in `runs/`):
 
@@ -75,6 +76,8 @@ Open, with the cause found for each (records in `runs/`):
   of input budget leave 288 ps for seven logic levels), 44 slew pins (worst
   350.1 ps) and one capacitance pin, without repair after routing: the ECO
   stage's own route does not converge (`slice-eco.rst`).
+- five survivors of the top's mutant draw (run signoff-top-7) that were
+  not analysed and have no better test yet (`runs/mutants.rst`).
 - flat timing: the two levels' own misses above, and in shift mode a
   removal miss of 21.0 ps at SS on `axi_rst_n` into its synchronizer.
 - the top's scan chains (3,899 and 171 flops), which the specification's

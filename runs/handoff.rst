@@ -233,6 +233,12 @@ VSS from the slices           1.79%  0.29%    2.09%  3%     top at u_slice_0 (86
 VSS from the top's cells      1.20%           1.20%  3%     top clkbuf_leaf_98_clk
 ============================  =====  =======  =====  =====  ===========================
 
+``make handoff`` ran again on the databases of runs slice-route-5 and
+top-route-5 (commit 277fa8e) and wrote every view of its manifest without
+an error: the GDS of both levels and of the top without the slices, the
+LEF and the SS, TT and FF Liberty of both, the netlists, the SPEF, the SDC
+of every mode, the scan chains and the UPF.
+
 Not done
 --------
 

@@ -267,6 +267,18 @@ if {[info exists ::env(BALANCE_CLOCKS)]} {
 # minutes without a step). This route serves for parasitics only: the
 # routing stage routes the level again from the start, so an overflow here
 # stops nothing.
+# global-route parasitics as SPEF
+# The placement estimate comes first, so that nets the repair changes are
+# estimated from placement and the rest keep their routed parasitics.
+proc routed_parasitics {} {
+  global out_dir
+  estimate_parasitics -global_routing -spef_file $out_dir/cts_groute.spef
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/cts_groute_$corner.spef
+  }
+}
+
 set parasitics placement
 if {[info exists ::env(CTS_GLOBAL_ROUTE)]} {
   set parasitics spef
@@ -294,13 +306,7 @@ if {[info exists ::env(CTS_GLOBAL_ROUTE)]} {
       $follower [mean_arrival $follower] $leader [mean_arrival $leader]]
   }
 
-  # The placement estimate comes first, so that nets the repair changes are
-  # estimated from placement and the rest keep their routed parasitics.
-  estimate_parasitics -global_routing -spef_file $out_dir/cts_groute.spef
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out_dir/cts_groute_$corner.spef
-  }
+  routed_parasitics
 }
 
 # port budgets follow the tree
@@ -316,9 +322,8 @@ report_clock_skew > $out_dir/reports/cts_skew_before_repair.txt
 
 # timing repair
 # scan_en is freed so that the shift paths get their hold buffers, as in
-# placement. The hold margin is the level's own where it sets one, and a
-# level can widen the hold uncertainty between two clocks for the repair
-# (both in flow/route.tcl as well).
+# placement. A level can widen the hold uncertainty between two clocks for
+# the repair (flow/hold_margins.tcl, in flow/route.tcl as well).
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_DIR)/hold_margins.tcl
 set cells_before_setup [llength [$block getInsts]]
@@ -342,11 +347,7 @@ check_placement -verbose
 # repair.
 if {$parasitics eq "spef"} {
   global_route {*}$congestion_args -allow_congestion
-  estimate_parasitics -global_routing -spef_file $out_dir/cts_groute.spef
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out_dir/cts_groute_$corner.spef
-  }
+  routed_parasitics
   set cells_before_second [llength [$block getInsts]]
   repair_design
   repair_timing -setup -setup_margin 5

@@ -52,6 +52,12 @@ synthesis to GDS and judged by `signoff run`:
   a clock pin at 63.5 ps at TT, hold -8.6 ps at FF on 32 endpoints and
   102.7 ps of skew across two slices' pins. The change was taken back, so
   `make` builds run top-route-5 again.
+- The top's tree stage does not yet repeat exactly: run again by hand from
+  top-route-5's placement with the same flow (commit c0b7723 and the one
+  before it, which agree with each other), it gave a mean register arrival
+  of 514.4 ps at SS and 132 second-repair cells against top-route-5's
+  517.6 ps and 127. So a new `make` builds a top close to, but not the
+  same as, run top-route-5.
 
 Closed so far: at the slice, hold, `rtl`, `drc`, `lvs`, clock slew,
 routing and IR, scan flush and four-state reset on its final netlist; at the

@@ -29,7 +29,9 @@ slice_env := DESIGN=periyar_slice OUT_DIR=$(slice) FLOW_DIR=flow THREADS=$(THREA
 # gives the router 100 rounds (run record top-route-5). The top's hold
 # repair may use the kit's delay cells (HOLD_CELLS): 709 HB4xp67 took the
 # place of 1,500 BUFx2, and the global route then ended clean in 62 s with
-# no detoured net (run record top-hold-cells).
+# no detoured net (run record top-hold-cells). Synthesis keeps the four tile
+# ports' output registers apart (KEEP_REGISTERS, flow/synth.tcl): merged,
+# one flop drove each bit's four port pins (run top-route-8).
 top_env := DESIGN=periyar_top OUT_DIR=$(top) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_top/func.sdc BLOCK_LIBS=$(slice)/periyar_slice_ss.lib BLOCK_LEFS=$(slice)/periyar_slice.lef \
   BLACKBOXES=periyar_slice \
@@ -38,7 +40,8 @@ top_env := DESIGN=periyar_top OUT_DIR=$(top) FLOW_DIR=flow THREADS=$(THREADS) \
   SLICE_CLOCK_SS=$(slice)/reports/clock_ss.txt SLICE_CLOCK_FF=$(slice)/reports/clock_ff.txt \
   GROUTE_ARGS='-congestion_iterations 100' CLOCK_RULE=none \
   CTS_GLOBAL_ROUTE=1 CROSS_HOLD_UNCERTAINTY='axi_clk clk 23' LAYER_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.05 M5 0 M6 0.1' \
-  HOLD_CELLS='*/HB*xp67_ASAP7_75t_*'
+  HOLD_CELLS='*/HB*xp67_ASAP7_75t_*' \
+  KEEP_REGISTERS='u_return_merge.port_data* u_return_merge.port_last u_return_merge.port_empty'
 
 slice_sdc := $(wildcard constraints/periyar_slice/*.sdc)
 top_sdc := $(wildcard constraints/periyar_top/*.sdc)

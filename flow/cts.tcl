@@ -151,11 +151,48 @@ dict for {pin_name choice} $best {
     $pin_name [$master getName] $arrival [dict get $targets $pin_name]]
 }
 
-# slice clock gates after the port buffer
+# slice clock gates and the tree on one trunk
 # Behind its gate, a slice's registers see a tree of their own of about
-# 300 ps, so the gates are clocked ahead of the top's tree, from the first
-# buffer that the clock port drives. On the port's own net, whose driver is
-# the SDC's BUFx2, the gates' wires raised the port delay to 370 ps at FF.
+# 300 ps, so the gates are clocked ahead of the top's tree, from the buffer
+# that the clock port drives, not from a leaf. On the port's own net, whose
+# driver is the SDC's BUFx2, the gates' wires raised the port delay to 370
+# ps at FF.
+# The gates and the top's tree part at the gates' centre, at the end of a
+# trunk of repeaters from the port buffer that both share. Parted at the
+# port buffer, each side had 150 um of wire of its own to the die centre:
+# variation that neither side shares, and when the ECO put a buffer at the
+# head of the top's delay chain there, the rerouted net slowed the gates'
+# clock by 35 ps at FF and hold from the top into slice 0 failed on 45 pins
+# (-12.2 ps, run top-route-8).
+proc clock_trunk {driver x y label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  lassign [$driver getLocation] from_x from_y
+  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set count [expr {max(1, int(ceil(double($distance) / (75 * $dbu))))}]
+  set net [[$driver findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index + 1) / $count}]
+    set buffer [odb::dbInst_create $block $master clkbuf_${label}_$index]
+    set output [odb::dbNet_create $block clknet_${label}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($from_x + $fraction * ($x - $from_x))}] \
+      [expr {round($from_y + $fraction * ($y - $from_y))}]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "%s: %d repeaters over %.1f um" $label $count [expr {double($distance) / $dbu}]]
+  return $net
+}
+
 if {[llength $early_gates]} {
   set port_buffer ""
   foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
@@ -176,17 +213,20 @@ if {[llength $early_gates]} {
     incr sum_x $x
     incr sum_y $y
   }
+  set centre_x [expr {$sum_x / [llength $early_gates]}]
+  set centre_y [expr {$sum_y / [llength $early_gates]}]
+  set trunk_net [clock_trunk $port_buffer $centre_x $centre_y clk_trunk]
   set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_slice_gates]
   set gate_net [odb::dbNet_create $block clknet_slice_gates]
   $gate_net setSigType CLOCK
-  [$gate_buffer findITerm A] connect [[$port_buffer findITerm Y] getNet]
+  [$gate_buffer findITerm A] connect $trunk_net
   [$gate_buffer findITerm Y] connect $gate_net
-  $gate_buffer setLocation [expr {$sum_x / [llength $early_gates]}] [expr {$sum_y / [llength $early_gates]}]
+  $gate_buffer setLocation $centre_x $centre_y
   $gate_buffer setPlacementStatus PLACED
   foreach gate $early_gates {
     [$gate findITerm CLK] connect $gate_net
   }
-  puts "slice clock gates on [$gate_net getName], after [$port_buffer getName]"
+  puts "slice clock gates on [$gate_net getName], after [$port_buffer getName] and the trunk"
 }
 
 # balancing

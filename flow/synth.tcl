@@ -17,6 +17,28 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL)
 hierarchy -check -top $design
 
+# registers kept as written
+# opt_merge makes one flop of registers that the RTL writes alike. The four
+# tile ports' output registers are such copies, and the one flop left of
+# each bit drove all four ports' pins through about 300 um of wire
+# (tile_out_data[219] at -27.4 ps at SS, run top-route-8). A level names the
+# wires of such registers in KEEP_REGISTERS, and their flops get the keep
+# attribute, which opt_merge respects: once the processes are flops and
+# again once the register arrays are. A pattern that names no kept flop by
+# then stops the synthesis.
+proc keep_registers {{final 0}} {
+  if {![info exists ::env(KEEP_REGISTERS)]} {
+    return
+  }
+  foreach pattern $::env(KEEP_REGISTERS) {
+    set flops [list w:$pattern %ci1:+\[Q\] {t:$*dff*} {t:$*DFF*} %u %i]
+    setattr -set keep 1 {*}$flops
+    if {$final} {
+      select -assert-min 1 {*}$flops a:keep %i
+    }
+  }
+}
+
 # generic synthesis
 # synth's coarse passes are spelled out so that its memory pass runs with
 # -nowiden. A widened register array names each flop after a merged word,
@@ -27,6 +49,7 @@ synth -top $design -flatten -noabc -run begin:coarse
 yosys proc
 check
 flatten
+keep_registers
 opt_expr
 opt_clean
 check
@@ -44,6 +67,7 @@ opt_clean
 
 opt -fast -full
 memory_map
+keep_registers 1
 opt -full
 techmap
 opt -fast

@@ -26,7 +26,7 @@ proc buffer_far_loads {buffer_cell far_um} {
   set added 0
   foreach {name net} $nets {
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial] || [$db_net isDoNotTouch]} {
       continue
     }
     set driver [$db_net getFirstOutput]

@@ -81,7 +81,15 @@ is never loaded, so its share is 0. Flops map to ``DFFHQNx1``, the only
 family with a scan twin. The design is flattened, because many unit
 boundaries in the slice are not registered, and register names are kept
 (``NAME_reg``) for the scan stage, the checks and the bench. The SRAMs, and
-at the top the slice, are black boxes.
+at the top the slice, are black boxes. ``opt_merge`` makes one flop of
+registers that the RTL writes alike; a level names the wires of registers
+that must stay as written in ``KEEP_REGISTERS``, whose flops get the
+``keep`` attribute, and synthesis stops if a name matches no flop. The top
+names the four tile ports' output registers (``port_data``, ``port_last``,
+``port_empty`` of the return merge): merged, one flop drove each bit's four
+port pins through about 300 um of wire, and ``tile_out_data[219]`` missed
+setup by 27.4 ps at SS (run top-route-8). Kept, the top has 264 of them
+instead of 66.
 
 Floorplans
 ----------
@@ -248,15 +256,25 @@ layer and timing with global-route parasitics.
 At the top, the clock gate in front of each slice is taken off the tree
 before it is built, raised from ``ICGx1`` to ``ICGx4`` for the slew at the
 slice's clock pin, and then clocked ahead of the top's tree by a buffer of
-its own at the gates' centre, on the net of the clock port's buffer, because
-the slice's own tree adds about 275 ps behind its pin. Buffers then go in
+its own at the gates' centre, because the slice's own tree adds about 275 ps
+behind its pin. The gates' buffer and the top's tree part at that centre,
+at the end of a trunk of ``BUFx12f`` repeaters (at most 75 um apart) from
+the clock port's buffer, so that both levels share the 150 um from the east
+edge to the centre. Parted at the port buffer, each side had its own wire
+across that distance, and when the ECO put a buffer at the head of the
+top's delay chain there, the rerouted net slowed the gates' clock by 35 ps
+at FF and 45 slice pins missed hold (run top-route-8). Buffers then go in
 ahead of the top's ``clk`` tree until the mean arrival at the top's boundary
 registers (those at the ends of paths that cross a slice pin) at SS matches
 the slices' registers, that is the gates' output plus the routed slice's
 mean register arrival, and ahead of the ``axi_clk`` tree until it matches
 ``clk``. Register clock pins more than 30 um from their tree buffer get leaf
-buffers of their own, one for each cluster within 20 um
-(``flow/periyar_top/clock_sinks.tcl``). The top builds its tree in clusters
+buffers of their own, one for each cluster within 20 um, a lone pin
+included (``flow/periyar_top/clock_sinks.tcl``). Each such buffer is a
+sibling of the tree buffer, driven from its input net, so that its
+registers keep their depth in the tree; hung below the tree buffer they
+came one buffer late (tile port-valid registers 79 ps after the port
+registers' mean, run top-route-8). The top builds its tree in clusters
 within 25 um, with buffers every 60 um and levels balanced.
 
 The placement estimate of the top's clock wires falls far short of the

@@ -299,7 +299,10 @@ Ports                      Edge         Placement
 test
 =========================  ===========  =====================================
 
-Every port has a buffer of its own on the channel row at its pin. The port
+Every port has a buffer of its own on the channel row at its pin. Each tile
+output has a register of its own, as the RTL writes it, although all four
+tile ports load the same word (synthesis is told to keep the copies, which
+it would otherwise merge into one flop driving four pins). The port
 registers stand in the spine, at the ends of the tile and NIC buses, which
 run from the port buffers to the spine and are buffered in the spine and the
 channels. Where they pass over a slice they use the slice's M6 band or M7.
@@ -327,13 +330,16 @@ Clocking
 to its ``clk`` pin, and each slice builds its own tree from that pin. A slice
 register therefore sits behind the gate and a whole slice tree (about 275 ps
 at SS), so the four gates are clocked ahead of the top's tree, by a buffer of
-their own on the clock port buffer's net. The top's tree starts on the same
-net behind a delay chain, which is lengthened at the tree stage until the
+their own at the gates' centre. The port buffer drives a trunk of repeaters
+from the east edge to that centre, where the gates' buffer and the top's
+tree part, so that the 150 um across the east slices is common to both
+levels. The top's tree starts on the trunk's last net behind a delay chain,
+which is lengthened at the tree stage until the
 top's boundary registers (those at the ends of paths that cross a slice pin)
 meet the slices' registers on the mean at SS, using the routed slice's own
 register arrival. On the routed top the chain is trimmed again by whole
-buffers. Only the path from the port to the gates' buffer is common to both
-levels, so the 5% clock derate acts on the rest, and the skew between the
+buffers. Only the path from the port to the end of the trunk is common to
+both levels, so the 5% clock derate acts on the rest, and the skew between the
 levels is budgeted at 100 ps in the slice port budgets (see Skew between the
 levels below). A slice clock gate is
 closed while the slices are off and open through the 16 reset cycles of the
@@ -910,7 +916,8 @@ start of the sort by a cycle                       closely.
 The slice clock enabled while the slices are off   The slices are held in reset and clamped,
                                                    and are reset again when they power on.
 ``test_mode`` at a clock gate or a clamp           The bench holds ``test_mode`` at 0, and
-                                                   idle slices drive only zeros.
+                                                   no top unit reads a slice output while
+                                                   the clamps are closed.
 A memory's BIST mismatch stuck at 0                Only a faulty memory raises it, and the
                                                    memory models have no faults.
 A change to the BIST address after its last        No memory is enabled then.

@@ -156,5 +156,131 @@ In its control draw: another term of the compare (``rank_compare.sv:25``),
 ``stage_active`` in the heap's idle (``topk_heap.sv:474``), the heap
 count's reset (``topk_heap.sv:397``) and a BIST address bit in the
 descending passes (``memory_bist.sv:62``). The last three match the
-survivors of run mutants-5 explained above. The first five were not
-analysed in this pass and got no better test; they stay listed here.
+survivors of run mutants-5 explained above.
+
+The first five were worked out from the RTL and run on copies of it, each
+with one of them written in at the named instance. None can be shown at a
+port by inputs that the interface allows, so no bench case was added. Three
+change nothing at the ports under those inputs, and two change only the
+cycle timing, which the interface leaves free, by a few cycles and within the
+specification's bound of 1,800 cycles per exchange step.
+
+============================  ==========================================  ==============================
+Survivor                      What it changes                             Shown at a port
+============================  ==========================================  ==============================
+``rank_compare.sv:25``,       ``entry_above_right`` of level 6 in slice   Only by a partner list out of
+``greater[8]`` of depth 1     1's heap is lost when the magnitudes tie,   index order
+stuck at 0                    index bits 31:18 are equal and the moving
+                              entry's index is lower, first differing in
+                              bits 17:16
+``merge_leaf.sv:127``,        Slice 2 leaf 3's sort group count runs      Timing only, STEP_CYCLES
+``received[2]`` stuck at 0    0 to 3 and starts again, so its floor       0 to 2 cycles longer
+                              while empty is too low
+``power_sequencer.sv:96``,    ``clock_enable`` is 1 in STATE_OFF, so the  No
+``next_state[1]`` stuck at 1  slice clock gates stay open while the
+                              slices are held in reset
+``test_control.sv:31``,       ``slice_clamp_enable`` is always 0, so the  No (covered by the four-state
+``test_mode`` stuck at 1 in   four clamps never close                     acceptance simulation)
+``~test_mode``
+``rank_compare.sv:25``, the   ``input_above`` of slice 0's heap input     Timing only, STEP_CYCLES
+depth-3 term of ``equal``     filter can only rise, so entries that       0 to 18 cycles longer
+and ``greater`` stuck at 1    cannot enter are queued
+============================  ==========================================  ==============================
+
+The level-6 compare of slice 1 differs from the original only where the
+moving entry has the lower index. Yosys proved the two compares equal, by
+SAT over all operand pairs, wherever the first operand's index is at least
+the second's, and without that condition found equal magnitudes with index 0
+against 0x10000. The moving entry is the one that entered from the queue in
+this command, and every valid slot holds an entry that entered before it.
+Within a command the heap takes entries in strictly increasing index order,
+because the crossbar drops a tile entry that is out of order
+(ERROR.TILE_ORDER), the tree merges sorted lists and the combiner sums equal
+indices. The one input that the engine does not check is the order of a
+partner list. In a scratch run of the top with k = 200 and slice 1's partner
+list of 255 entries with equal magnitudes in falling index order, the real
+RTL returned the 200 lowest indices and the mutant differed from entry 169
+on. The same entries in rising order gave identical ports on both. The
+interface requires every partner list in increasing index order and defines
+no result for one that is not, so this case was not added to the bench.
+
+The leaf's group count is 4 bits at 16 leaves. With bit 2 of its register
+stuck at 0 it reads the true count modulo 4, so once leaf 3 has taken four
+entries of a sort its floor while empty is a group that the root has
+already passed. A floor that is too low is still below every key that the
+leaf can present, so the order at the root is unchanged. It holds back the
+rest of the current group until the leaf's next entry is dealt, which is at
+most a few deals later, because that group's entries have all been dealt
+before the root sends any of them. No deadlock follows, since a full leaf
+ahead of leaf 3 in the deal would have to hold an entry of a group that the
+root has already sent. Over 85 jobs of the twelve runs the longest step grew
+by at most 2 cycles (1,670 to 1,671 in the workload).
+
+The sequencer's clock enable is 0 in both copies during a core reset. After
+the release, and in every power-off, the mutant leaves the slice clocks
+running in STATE_OFF while the slice reset is asserted and the clamps are
+closed. The top is idle there and drives the slice inputs at their idle
+values, and both copies go on to the 16 clocked reset cycles of STATE_WAKE,
+so the extra reset cycles leave nothing that those cycles do not also set.
+Its only effect is clock power while the slices are off.
+
+The clamp mutant opens all four clamps, because ``slice_clamp_enable`` is
+one net (a copy that opens slice 0's clamp alone was also run). A probe on
+the real RTL counted the cycles in which a closed clamp held back a non-zero
+slice output: 452 in the ``reset`` run (364 of them with ``out_valid`` high,
+since the slices stop in mid-job when the core reset closes their clock
+gates), 425 in ``bist`` and 1,138 in ``power``. In none of those cycles was
+a job or a BIST running. The crossbar, the NIC transmit and peer reads, the
+return merge and the BIST collection act on slice outputs only within a job
+or a BIST, and the job control clears its record of finished slices when a
+job starts. The clamps matter only while the rail is off and the slice
+outputs are unknown, which an RTL simulation of the top cannot produce from
+its ports. The four-state simulation of the run record "Acceptance
+simulations on the netlists" covers that case, and its copy with every load
+of the clamps' pass net tied high fails one cycle after the rail goes off.
+
+The check does not say which pair of depth 3 holds the input-filter mutant,
+so all eight were run. Yosys proved for each that the mutated compare only
+raises ``input_above``. An entry that does not rank above the root is then
+queued, and the head compare, which is unchanged, drops it in one cycle,
+because the root only rises and stays valid until the drain, and the drain
+waits for an empty queue. The heap still keeps exactly the original entries.
+Each entry costs the head at most two cycles, as it does when every entry
+replaces, so no step can exceed the worst case that the bound was set for.
+
+Runs made on scratch copies (none is in the repository):
+
+==============================================  ====================================================
+Run                                             Result
+==============================================  ====================================================
+Twelve bench runs on the unmodified RTL         12 pass, about 5 s in all
+Twelve bench runs on each mutated copy (the     Every run passes on every copy
+five, seven more pairs of the input filter,
+and the clamp of slice 0 alone)
+Every top output compared cycle by cycle with   Identical in all twelve runs for the level-6
+the unmodified RTL                              compare, the clock enable and both clamp copies.
+                                                The group count and the input filter (pair 7)
+                                                differ in timing only, and every run still passes
+Yosys SAT on ``rank_compare`` alone             Level-6 compare equal wherever the first index is
+                                                not lower (fails without that condition). Input
+                                                filter only raises its result, for all eight pairs
+The heap alone, 600 entries of equal            103 of the 255 kept entries differ. With rising
+magnitude in falling index order, k = 255       indices and three magnitudes, 3,000 entries and
+                                                8 seeds, none differ
+The top with slice 1's partner list falling,    Real RTL returns the 200 lowest indices, the mutant
+k = 200                                         differs from entry 169 on. Rising, both are
+                                                identical at every port
+``signoff run --only lock,design,bench`` on     SIGNOFF PARTIAL with lock, design and bench passed,
+the unmodified tree                             bench 16 of 16, 31 s, bench_exchange_cycles 1670
+==============================================  ====================================================
+
+The bench was not changed, so its twelve runs keep their time (4.6 s of
+simulation under the sign-off build). The mutant check was not run again
+and will go on naming these five.
+
+"Periyar-SAR implementation plan", section Mutants, gives for ``test_mode``
+at a clamp that idle slices drive only zeros. That is not so. A slice keeps
+its ``bist_fail`` bits after a BIST, and after a core reset the slices hold
+their mid-job outputs behind the clamps until the power-on reset, as the
+counts above show. The reason that holds is the one given here, that no top
+unit reads a slice output while the clamps are closed.

@@ -46,8 +46,7 @@ commit 1e54d64 (flow) and 1825f5b (pending list).
 
 Open, with the cause found where it is known (records in `runs/`): the
 top's items above (`signoff/pending`); flat timing (not rerun on the new
-databases); five unanalysed survivors of the top's mutant draw
-(`runs/mutants.rst`); the top's scan chains (3,899 and 171 flops), which the
+databases); the top's scan chains (3,899 and 171 flops), which the
 specification's rules keep apart (`top-scan-balance.rst`); release 1.0,
 which waits for sign-off. The top's tree stage does not repeat exactly
 between a make run and a run by hand (cause not traced).

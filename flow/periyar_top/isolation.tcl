@@ -5,10 +5,7 @@
 # its own with the clamps' pass term (see below), fixed
 # in the first free site of the spine row beside the pin. The net between pin
 # and gate is kept from repair buffers. The merged clamps stay behind these
-# gates and change nothing. The gates are FIXED, because global placement
-# moves FIRM cells: it had taken 189 of them more than 20 um from their pins,
-# up to 134 um, on nets that no repair may buffer (301 ps of slew at
-# iso_slice0_bist_busy, run top-route-9).
+# gates and change nothing.
 set block [ord::get_db_block]
 set iso_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set iso_width [$iso_master getWidth]
@@ -151,7 +148,7 @@ foreach slice [$block getInsts] {
     [$gate findITerm Y] connect $isolated_net
     $gate setOrient $orient
     $gate setLocation $x $low
-    $gate setPlacementStatus FIXED
+    $gate setPlacementStatus FIRM
     $net setDoNotTouch 1
     incr isolated
   }

@@ -313,8 +313,14 @@ foreach width $widths {
 close $report
 puts [exec cat $out_dir/reports/ir_sizing.txt]
 
+# The isolation gates keep their fixed sites beside the slice pins. Unplaced
+# here with the rest, placement had taken 189 of them more than 20 um away,
+# up to 134 um, on nets that no repair may buffer (301 ps of slew at
+# iso_slice0_bist_busy, run top-route-9).
 foreach inst $top_cells {
-  $inst setPlacementStatus UNPLACED
+  if {![$inst isFixed]} {
+    $inst setPlacementStatus UNPLACED
+  }
 }
 
 foreach net {VDD VDD_SW VSS} {

@@ -7,19 +7,43 @@
 # 4 pins over 320 ps). The loads of such a net farther than FAR_LOAD_UM from
 # its driver are moved onto one buffer placed beside the driver. Returns
 # the number of buffers added.
-proc buffer_far_loads {buffer_cell far_um} {
+# A level can ask for the nets within a margin (percent) of the limit as
+# well: at the top, nets that the ECO left under the limit on its estimates
+# came out of its route up to 9.3 ps over it, where new wires ran beside
+# them (place3236 from 312.4 to 329.3 ps, run top-route-10).
+proc buffer_far_loads {buffer_cell far_um {margin 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  with_output_to_variable text { report_check_types -max_slew -violators }
   set nets {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {![llength $pin]} {
-        continue
+  if {$margin > 0} {
+    with_output_to_variable worst { report_check_types -max_slew }
+    if {![regexp {\n\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $worst -> limit]} {
+      error "no slew limit in the report:\n$worst"
+    }
+    set threshold [expr {$limit * (100 - $margin) / 100.0}]
+    foreach net [get_nets *] {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+          continue
+        }
+        if {[get_property $pin slew_max] > $threshold} {
+          dict set nets [get_full_name $net] $net
+          break
+        }
       }
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} {
-        dict set nets [get_full_name $net] $net
+    }
+  } else {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+          dict set nets [get_full_name $net] $net
+        }
       }
     }
   }

@@ -13,6 +13,11 @@ ECO_ROUTE_ITERATIONS := 64
 # loads farther than ECO_FAR_LOAD_UM from a driver whose net stays over the
 # slew limit get a buffer (flow/eco_moves.tcl).
 ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_UM=20 ECO_FAR_LOAD_UM=10
+# At the top, far loads are also buffered on nets within 10% of the slew
+# limit: routed beside the ECO's new wires, such nets came out up to 9.3 ps
+# over it (run top-route-10).
+slice_eco_env :=
+top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 slice_views :=
@@ -67,9 +72,9 @@ $$($(1))/8_route.odb: $$($(1))/stamps/droute
 
 $$($(1))/stamps/eco: flow/eco.tcl flow/eco_moves.tcl scripts/spef_drop_nets.py flow/extract.tcl flow/extraction.tcl flow/clock_balance.tcl flow/hold_margins.tcl flow/groute_settings.tcl flow/fill.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) \
   $$($(1))/8_route.odb $$($(1)_views) FORCE
-	$$(call stamp,$$($(1)_env) ROUTE_THREADS=$$(ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS) $$(ECO_ENV))
+	$$(call stamp,$$($(1)_env) ROUTE_THREADS=$$(ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS) $$(ECO_ENV)$$(if $$($(1)_eco_env), $$($(1)_eco_env)))
 $$($(1))/9_eco.odb: $$($(1))/stamps/eco
-	$$(call run_stage,$$($(1)),$$($(1)_env) THREADS=$$(ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS) $$(ECO_ENV),eco,openroad -no_init -exit -threads $$(ROUTE_THREADS) flow/eco.tcl)
+	$$(call run_stage,$$($(1)),$$($(1)_env) THREADS=$$(ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS) $$(ECO_ENV) $$($(1)_eco_env),eco,openroad -no_init -exit -threads $$(ROUTE_THREADS) flow/eco.tcl)
 
 $$($(1))/stamps/final: flow/final.tcl flow/extraction.tcl $$(common_tcl) $$($(1))/$$($(1)_routed) FORCE
 	$$(call stamp,$$($(1)_env) ROUTED_DB=$$($(1)_routed))

@@ -259,7 +259,11 @@ the edge channels and the top's clock trees gained delay chains.
        the slices' pins is 73.3 to 78.5 ps at SS and 41.2 to 45.4 ps at FF,
        and no path across a slice pin misses in flat timing; its misses are
        the top's own (a detoured NIC output, tile input hold at up to
-       -8.5 ps) and a removal check on ``axi_rst_n`` in shift mode.
+       -8.5 ps) and a removal check on ``axi_rst_n`` in shift mode. The
+       gates' buffer and the top's tree now part at the gates' centre,
+       after a trunk of repeaters from the clock port that both levels
+       share, which takes about 150 um of wire off each side's uncommon
+       path (run top-route-10).
      - Flat timing in every mode at SS and FF, and the plan targets'
        cross-level skew.
    * - C2
@@ -296,5 +300,10 @@ the edge channels and the top's clock trees gained delay chains.
        so. In run top-route-5 every tile and NIC output meets setup at
        SS but three: ``nic_tx_data[97]`` (-641.8 ps), whose wire the global
        route took round the crowded north end of the spine, and two tile
-       outputs at -10.4 and -5.9 ps. Still open.
+       outputs at -10.4 and -5.9 ps. The remaining tile output misses
+       traced to synthesis, which merged the four tile ports' output
+       registers into one flop per bit that drove all four pins. The flow
+       now keeps them as the RTL writes them, and every tile and NIC
+       output meets setup at SS in run top-route-10 (worst +33.2 ps
+       over all endpoints).
      - The top's routed timing at SS on every tile and NIC output.

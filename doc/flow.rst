@@ -376,7 +376,10 @@ on placement estimates (its nets then keep those estimates, since
 ``scripts/spef_drop_nets.py`` leaves their routed parasitics out of the
 SPEF), and the loads farther than ``ECO_FAR_LOAD_UM`` (10 um) from a driver
 whose net stays over the slew limit are moved onto a buffer beside the
-driver. New cells keep a free site on each side, every
+driver. At the top this takes the nets within 10% of the limit as well
+(``ECO_FAR_LOAD_SLEW_MARGIN``), because nets that the repair left between
+288 and 320 ps on its estimates came out of its route up to 329 ps, with
+new wires beside them (run top-route-10). New cells keep a free site on each side, every
 unchanged cell is locked while they are legalized, and only the nets whose
 pin list changed or whose cells moved lose their wires; an incremental
 global route gives them guides and the detailed router routes them over

@@ -11,6 +11,13 @@
 # well: at the top, nets that the ECO left under the limit on its estimates
 # came out of its route up to 9.3 ps over it, where new wires ran beside
 # them (place3236 from 312.4 to 329.3 ps, run top-route-10).
+proc drive_strength {master} {
+  if {[regexp {^(BUF|INV)x(\d+)} $master -> - size]} {
+    return $size
+  }
+  return 0
+}
+
 proc buffer_far_loads {buffer_cell far_um {margin 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets {}
@@ -66,6 +73,16 @@ proc buffer_far_loads {buffer_cell far_um {margin 0}} {
       }
     }
     if {![llength $far]} {
+      continue
+    }
+    # A buffer that takes every load only moves the whole wire onto itself.
+    # That helps a weak driver such as a scan flop's QN, but not a buffer
+    # at least as strong: BUFx6f and BUFx16f drivers of 90 to 180 um
+    # single-load wires went to up to 416 ps of slew behind a BUFx4f (run
+    # top-route-11).
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $far] == [llength $loads]
+        && [drive_strength [[[$driver getInst] getMaster] getName]] >= [drive_strength $buffer_cell]} {
       continue
     }
     incr added

@@ -42,7 +42,11 @@ proc port_buffer {bterm} {
 # buffer_ports passes over an output that the functional SDC holds constant,
 # such as scan_out[15:0] behind their test_mode gates, which then drove the
 # pin and the wire to it straight from the spine. Each gets a port buffer
-# here, placed at its pin below like the others.
+# here, placed at its pin below like the others. The port keeps its net and
+# the driver moves to a new one: moved to a new net, the port left its name
+# on the driver's net, and the written netlist joined the two (16 loops and
+# 16 fighting drivers on scan_out in sign-off's structure check, run
+# top-route-11).
 set held_outputs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -54,11 +58,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "output_held$held_outputs"]
-  set port_net [odb::dbNet_create $block "output_held_net$held_outputs"]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inner [odb::dbNet_create $block "output_held_net$held_outputs"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
   $buffer setLocation {*}[[$driver getInst] getLocation]
   $buffer setPlacementStatus PLACED
   incr held_outputs

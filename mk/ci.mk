@@ -2,6 +2,11 @@ CI_OUT := build/ci
 CI_JOBS := 3
 ci_steps := ci-slice-function ci-top-function ci-slice-mutants ci-top-mutants ci-slice-flow ci-slice-early ci-top-early
 
+# The function steps' list of checks is a variable: written out inside
+# $(call ...), its commas split the call's arguments, and the step ran the
+# lock check alone.
+ci_function_checks := lock,design,bench,coverage
+
 .PHONY: ci $(ci_steps)
 
 # Each step prints one line, CI PASS or CI FAIL, which .ci/run counts. The
@@ -16,10 +21,10 @@ define ci_step
 endef
 
 ci-slice-function:
-	$(call ci_step,slice-function,signoff run signoff/periyar_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice_function)
+	$(call ci_step,slice-function,signoff run signoff/periyar_slice.toml --only $(ci_function_checks) --out $(CI_OUT)/slice_function)
 
 ci-top-function:
-	$(call ci_step,top-function,signoff run signoff/periyar_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/top_function)
+	$(call ci_step,top-function,signoff run signoff/periyar_top.toml --only $(ci_function_checks) --out $(CI_OUT)/top_function)
 
 ci-slice-mutants:
 	$(call ci_step,slice-mutants,signoff run signoff/periyar_slice.toml --only mutants --out $(CI_OUT)/slice_mutants)

@@ -129,6 +129,16 @@ slice-final-2          1e54d64      slice       ECO,       +6.26       0       +
 top-route-8            1e54d64      top         ECO,       -27.4       -0.03   -12.2       droute 0;     top-hold-cells.rst
                                                 extracted                      (FF)        ECO 56
                                                                                            markers
+top-route-9            53ba23d      top         routed;    +24.7       not     -1.8 (FF)   ECO stopped   top-route-9.rst
+                                                ECO        (before     read    before ECO  (RSZ-3017)
+                                                           ECO)
+top-route-10           16442dd      top         ECO,       +33.2       0       +4.2 (FF)   0 markers;    top-route-9.rst
+                                                extracted                                  3 slew pins
+top-route-11           2dc2a06      top         ECO,       +41.6       0       +4.3 (FF)   0 markers;    top-route-9.rst
+                                                extracted                                  3 slew pins
+top-route-12           672f5fd      top         ECO,       -98.0       not     +4.0 (FF)   6 slew pins;  top-route-9.rst
+                                                extracted              read                database
+                                                                                           lost
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -175,4 +185,11 @@ signoff-slice-8        1825f5b      slice       SIGNOFF PASS, 28 passed, with --
 signoff-top-9          1e54d64      top         --only slack,electrical,routing,clocks on top-route-8: FAIL  top-hold-cells.rst
                                                 clocks (port skew 79.3 ps); open slack (-27.4 ps setup,
                                                 -12.2 ps hold), electrical (2 slew pins); routing passes
+signoff-top-10         16442dd      top         --only slack,electrical,routing,clocks on top-route-10:     top-route-9.rst
+                                                routing, slack and clocks pass; electrical open (3 slew
+                                                pins, 329.3 ps)
+signoff-top-11         2dc2a06      top         FAIL, 25 passed, with --record (run top-route-11):          top-route-9.rst
+                                                structure, equiv and rtl fail on loops through
+                                                scan_out; electrical open (3 slew pins, 416.2 ps); slack,
+                                                clocks, drc, lvs, ir, gatesim, mutants, bench pass
 =====================  ===========  ==========  ==========================================================  ==============

@@ -96,3 +96,53 @@ out since the slice view gives them no limit.
 The clock latency grew by about 60 ps with the trunk (mean 523 ps at SS at
 the tree stage), which the plan's 100 ps between the levels does not feel,
 since the trunk is common to both.
+
+Runs top-route-11 and top-route-12
+----------------------------------
+
+Run top-route-11 (commit 2dc2a06) ran the ECO again on the routed database
+of top-route-10 with far loads also buffered within 10% of the slew limit.
+Run top-route-12 (commit 672f5fd) was built by make from the place stage in
+a second build folder, with the held outputs' port buffers rebuilt and the
+far-load buffering leaving a net alone when every load is far and its driver
+is a buffer at least as strong as the new one.
+
+==================================  ===============  ===============
+Figure                              top-route-11     top-route-12
+==================================  ===============  ===============
+Detailed route (ECO)                0 markers        0 markers
+Setup at SS (final)                 +41.6 ps         -98.0 ps
+                                                     (tile_out_last[3])
+Setup at TT (final)                 +11.6 ps         not read
+Hold at FF (final)                  +4.3 ps          +4.0 ps
+Slew pins over 320 ps at SS         3 (416.2 ps)     6 (611.7 ps)
+==================================  ===============  ===============
+
+The three slew pins of top-route-11 (``wire5795/A`` 416.2 ps,
+``place3637/A`` 400.1 ps, ``place3699/A`` 344.5 ps at SS) were inputs of
+long single-load nets whose ``BUFx6f`` and ``BUFx16f`` drivers the
+far-load buffering had replaced by a ``BUFx4f`` beside the driver: a
+buffer that takes every load only moves the whole wire onto itself.
+
+The full sign-off run on top-route-11 (signoff-top-11, with ``--record``,
+3,891 s in drc) ended SIGNOFF FAIL with 25 checks passed, slack and clocks
+among them. It failed structure, equiv and rtl on 16 loops and 16 fighting
+drivers on ``scan_out[15:0]``: the held outputs' port buffers had moved each
+port to a new net and left the port's name on the driver's net, which the
+written netlist joined to the port. Electrical stayed open on the three
+pins. Commit 672f5fd keeps each port on its own net and moves the driver to
+a new one; the placed top of top-route-12 has each ``scan_out`` port alone
+on its net.
+
+In top-route-12 the rule that left strong drivers alone kept their wires
+unbuffered, and ``tile_out_last[3]``'s output buffer ``output4536`` saw
+611.7 ps at its input, the path's setup miss of -98.0 ps at SS. The
+database of that run was lost with its machine before the net was read in
+full, so the driver and length of that wire were not recorded. The ECO at
+the top now splits such a wire into pieces of at most 60 um, each driven
+by a new ``BUFx4f`` placed along one of the two L-shaped routes from the
+driver to the far loads' centre, the route with more places outside the
+slices and SRAMs (``ECO_REPEATER_UM``, ``flow/eco_moves.tcl``). A buffer
+goes beside the driver first only where it helps there: some loads are
+near, or the driver is weaker than the buffer. The slice keeps the rule as
+it was (no repeaters).

@@ -25,31 +25,30 @@ pictures of the first full pass in `runs/slice_place.png` and
 
 The design is **not signed off**; the slice is. Both levels are built by
 `make` from synthesis to GDS, each with an ECO stage on its routed database
-(`flow/eco.tcl`), and judged by `signoff run`. Figures below come from
-commit 1e54d64 (flow) and 1825f5b (pending list).
+(`flow/eco.tcl`), and judged by `signoff run`.
 
-- The slice, run slice-final-2 (make, commit 1e54d64; record
-  `runs/slice-eco.rst`), sign-off run signoff-slice-8: **SIGNOFF PASS**, 28
-  checks passed. Setup +6.3 ps at SS, hold +5.0 ps at FF, no slew or
-  capacitance pin over its limit, 0 router markers.
-- The top, run top-route-8 (make, commit 1e54d64; record
-  `runs/top-hold-cells.rst`), judged only by
-  `signoff run --only slack,electrical,routing,clocks` (run signoff-top-9):
-  `SIGNOFF FAIL`. Routing passes. Open: setup -27.4 ps at SS on one tile
-  output, hold -12.2 ps at FF on 45 endpoints into `u_slice_0/peer_data`,
-  a 15.4 ps removal miss on `axi_rst_n` in shift, 2 slew pins (327 ps), and
-  4 port registers up to 79.3 ps from the mean clock (58.8 ps allowed). The
-  ECO's route of the top kept 56 markers that its two rounds did not clear
-  (routing check passes on the final database). No full sign-off run, own
-  checks, acceptance runs or hand-off were run on this top; the figures of
-  those for the top below are from run top-route-5 (commit 42c6ea8).
+- The slice, run slice-final-2 (make, commit 1e54d64, rebuilt byte for byte
+  by make at later commits up to 672f5fd; record `runs/slice-eco.rst`), sign-off run
+  signoff-slice-8: **SIGNOFF PASS**, 28 checks passed. Setup +6.3 ps at SS,
+  hold +5.0 ps at FF, no slew or capacitance pin over its limit, 0 router
+  markers.
+- The top, run top-route-11 (commit 2dc2a06; record `runs/top-route-9.rst`),
+  full sign-off run signoff-top-11 with `--record`: **SIGNOFF FAIL**, 25
+  checks passed, slack (setup +41.6 ps at SS, hold +4.3 ps at FF), clocks,
+  routing, drc, lvs, ir, power, gatesim, bench, coverage and mutants among
+  them. Failed: structure, equiv and rtl, on loops through `scan_out[15:0]`
+  that the held outputs' port buffers made in the written netlist (fixed in
+  commit 672f5fd, not yet judged); open: electrical, 3 slew pins up to
+  416.2 ps. Run top-route-12 (commit 672f5fd) missed setup by 98.0 ps on
+  `tile_out_last[3]`, behind a long wire that the ECO had left unbuffered;
+  the ECO at the top now splits such wires with repeaters (not yet run).
 
 Open, with the cause found where it is known (records in `runs/`): the
 top's items above (`signoff/pending`); flat timing (not rerun on the new
 databases); the top's scan chains (3,899 and 171 flops), which the
 specification's rules keep apart (`top-scan-balance.rst`); release 1.0,
-which waits for sign-off. The top's tree stage does not repeat exactly
-between a make run and a run by hand (cause not traced).
+which waits for sign-off of both levels. The top's tree stage did not
+repeat exactly between a make run and a run by hand (cause not traced).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -98,7 +97,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs, side by side, `signoff run --only lock,design,bench,coverage` on both levels,
+It runs, side by side, `signoff run --only lock,design,bench,coverage` on both levels
+(until commit 841a209 the step ran the lock check alone),
 the mutant check on both levels, the slice flow through placement with its
 checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, and `scripts/check_floorplan.py`), and

@@ -247,7 +247,8 @@ puts [exec cat $report]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set far_margin [expr {[info exists ::env(ECO_FAR_LOAD_SLEW_MARGIN)] ? $::env(ECO_FAR_LOAD_SLEW_MARGIN) : 0}]
-set far_buffers [buffer_far_loads BUFx4f_ASAP7_75t_L $::env(ECO_FAR_LOAD_UM) $far_margin]
+set repeater_um [expr {[info exists ::env(ECO_REPEATER_UM)] ? $::env(ECO_REPEATER_UM) : 0}]
+set far_buffers [buffer_far_loads BUFx4f_ASAP7_75t_L $::env(ECO_FAR_LOAD_UM) $far_margin $repeater_um]
 set out [open $report a]
 puts $out "buffers for the far loads of nets still over the slew limit: $far_buffers"
 close $out

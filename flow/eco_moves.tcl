@@ -18,7 +18,7 @@ proc drive_strength {master} {
   return 0
 }
 
-proc buffer_far_loads {buffer_cell far_um {margin 0}} {
+proc buffer_far_loads {buffer_cell far_um {margin 0} {repeater_um 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets {}
   if {$margin > 0} {
@@ -81,17 +81,138 @@ proc buffer_far_loads {buffer_cell far_um {margin 0}} {
     # single-load wires went to up to 416 ps of slew behind a BUFx4f (run
     # top-route-11).
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $far] == [llength $loads]
-        && [drive_strength [[[$driver getInst] getMaster] getName]] >= [drive_strength $buffer_cell]} {
+    set strong [expr {[drive_strength [[[$driver getInst] getMaster] getName]] >= [drive_strength $buffer_cell]}]
+    # A level can ask for repeaters on a long wire (repeater_um > 0): the
+    # far loads' wire is split into pieces of at most repeater_um, each
+    # driven by a new buffer, from the driver toward the far loads' centre.
+    # The first piece starts beside the driver only when a buffer there
+    # helps: some loads are near (they stay on the driver) or the driver is
+    # weaker than the buffer. At the top, a net the rule above had left on
+    # its driver kept 611.7 ps at the output buffer of tile_out_last[3]
+    # (run top-route-12).
+    set points {}
+    if {$repeater_um > 0} {
+      set cx 0
+      set cy 0
+      foreach pin $far {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        set cx [expr {$cx + double($x) / [llength $far]}]
+        set cy [expr {$cy + double($y) / [llength $far]}]
+      }
+      set points [repeater_points $dx $dy [expr {round($cx)}] [expr {round($cy)}] \
+        [expr {round($repeater_um * $dbu)}]]
+    }
+    if {[llength $far] < [llength $loads] || !$strong} {
+      set points [linsert $points 0 [list $dx $dy]]
+    }
+    if {![llength $points]} {
       continue
     }
-    incr added
-    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $far \
-      -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
-      -buffer_name eco_far_$added -net_name eco_far_net_$added
-    puts "far loads of $name: [llength $far] onto eco_far_$added"
+    # The buffers go in from the loads' end: each takes the pins that the
+    # one after it (or the far loads) hangs on.
+    set targets $far
+    set count [llength $points]
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $points $index] px py
+      incr added
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $targets 0]] -load_pins $targets \
+        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+        -buffer_name eco_far_$added -net_name eco_far_net_$added
+      set new_driver [[[sta::sta_to_db_pin [lindex $targets 0]] getNet] getFirstOutput]
+      if {$new_driver eq "NULL" || [[$new_driver getInst] getMaster] ne [[ord::get_db] findMaster $buffer_cell]} {
+        error "no new $buffer_cell drives the far loads of $name"
+      }
+      set targets [get_pins [[$new_driver getInst] getName]/A]
+    }
+    puts "far loads of $name: [llength $far] behind $count buffers"
   }
   return $added
+}
+
+# Repeater places on the way from (x0, y0) to (x1, y1), every piece at most
+# piece long. The way is one of the two L-shaped routes between the ends
+# (across first or up first), the one on which more of the places lie
+# outside the hardened blocks and SRAMs, since a buffer is placed in rows
+# only; a place inside one moves along its route to the nearest free point.
+proc repeater_points {x0 y0 x1 y1 piece} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set pieces [expr {int(ceil(double($length) / $piece))}]
+  if {$pieces < 2} {
+    return {}
+  }
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  set best_free -1
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    set route [list [list $x0 $y0] $corner [list $x1 $y1]]
+    set points {}
+    set free 0
+    for {set index 1} {$index < $pieces} {incr index} {
+      set want [expr {double($length) * $index / $pieces}]
+      set found {}
+      # nearest free point along the route, in steps of a fortieth of it
+      for {set step 0} {$step <= 40} {incr step} {
+        foreach sign {1 -1} {
+          set at [expr {$want + $sign * $step * double($length) / 40}]
+          if {$at <= 0 || $at >= $length} {
+            continue
+          }
+          set point [route_point $route $at]
+          if {![inside_any $point $blocks]} {
+            set found $point
+            break
+          }
+        }
+        if {[llength $found]} {
+          break
+        }
+      }
+      if {[llength $found]} {
+        incr free
+        if {$step == 0} {
+          incr free
+        }
+        lappend points $found
+      }
+    }
+    if {$free > $best_free} {
+      set best $points
+      set best_free $free
+    }
+  }
+  return $best
+}
+
+proc route_point {route at} {
+  lassign $route start corner end
+  lassign $start x0 y0
+  lassign $corner xc yc
+  lassign $end x1 y1
+  set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
+  if {$at <= $first} {
+    set fraction [expr {$first > 0 ? $at / $first : 0}]
+    return [list [expr {round($x0 + $fraction * ($xc - $x0))}] [expr {round($y0 + $fraction * ($yc - $y0))}]]
+  }
+  set second [expr {abs($x1 - $xc) + abs($y1 - $yc)}]
+  set fraction [expr {$second > 0 ? ($at - $first) / $second : 0}]
+  return [list [expr {round($xc + $fraction * ($x1 - $xc))}] [expr {round($yc + $fraction * ($y1 - $yc))}]]
+}
+
+proc inside_any {point boxes} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box xl yl xh yh
+    if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Setup on a path whose gate drives a long wire: the resizer's rebuffering

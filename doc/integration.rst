@@ -8,23 +8,34 @@ from ``VDD_SW``, which the board regulator switches off at the request of the
 chip's power manager, and both share ``VSS``. The function, ports and
 registers are specified in the Periyar-SAR interface document, and the
 floorplan, clocking, sizes and budgets are derived in the Periyar-SAR
-implementation plan. The design is not signed off (see Open items), and
-every figure below names the run it comes from.
+implementation plan.
+
+The slice is signed off by sign-off run signoff-slice-8 on run slice-final-2
+(commit 1e54d64), which gave SIGNOFF PASS with 28 checks passed. The top is
+not signed off. Its latest full sign-off run, signoff-top-11 on run
+top-route-11 (commit 2dc2a06), ended SIGNOFF FAIL with 25 checks passed, and
+its misses are listed under Open items. Every figure below names the run it
+comes from.
 
 Views
 -----
 
 ``make handoff`` copies and writes the views into ``build/handoff`` (or
-``HANDOFF_DIR``) from the built databases, and stops if any of them is
-missing. It never rebuilds a database. ``MANIFEST`` lists every file with its
-size and SHA-256.
+``HANDOFF_DIR``) from the databases that make built in
+``build/periyar_slice`` and ``build/periyar_top``. It never rebuilds a
+database. It stops before writing anything if one of its inputs is missing,
+the sign-off command's ``/opt/signoff/sdc.tcl`` among them, and fails at the
+end if any view is missing or empty. ``MANIFEST`` names the commit that the
+views were written from and lists every file with its size and SHA-256. The
+tools' logs are kept in ``logs`` and are not listed.
 
 =============  ==========================================  ==============================================
 View           Files                                       Content
 =============  ==========================================  ==============================================
 GDS            ``gds/periyar_top.gds``                     The die: the top with the slices' layouts
                                                            merged in
-GDS            ``gds/periyar_top_without_slices.gds``      The top alone, ``periyar_slice`` an empty cell
+GDS            ``gds/periyar_top_without_slices.gds``      The top alone, with ``periyar_slice`` and the
+                                                           SRAMs as empty cells
 GDS            ``gds/periyar_slice.gds``                   The slice
 LEF            ``lef/periyar_top.lef``                     Abstract of the top: pins, M9 supply straps,
                                                            every layer blocked elsewhere
@@ -37,7 +48,8 @@ Parasitics     ``spef/periyar_top.spef``,                  Extracted from the ro
                ``spef/periyar_slice.spef``
 Constraints    ``sdc/periyar_top/*.sdc``,                  Every mode of each level
                ``sdc/periyar_slice/*.sdc``
-Power intent   ``rtl/periyar_top.upf``                     Both domains
+Power intent   ``upf/periyar_top.upf``                     Both domains, copied from
+                                                           ``rtl/periyar_top.upf``
 Scan           ``scan/periyar_top_chains.txt``,            Each chain's flops in shift order
                ``scan/periyar_slice_chains.txt``
 =============  ==========================================  ==============================================
@@ -48,16 +60,33 @@ loaded the fast model takes the slow clock-to-output. The top's models are
 written from its ``func`` constraints with their ``set_driving_cell``
 commands left out, and the slice's without the driver on its clock pin,
 since the model would otherwise fold that driver's delay into every arc.
+Only ``func`` is modelled, so ``slices_off`` and ``shift`` have no model.
 The kit has one set of extraction rules, so each level has one SPEF, which
 serves the SS, TT and FF timing corners alike.
+
+The constraints are handed over as the flow reads them. The top's
+``func.sdc`` and ``slices_off.sdc`` source ``clocks.sdc`` and ``ports.sdc``
+from their own folder, and every mode of both levels sources
+``/opt/signoff/sdc.tcl`` for its ``at_mean_arrival`` procedure, which counts
+the port delays from the mean clock arrival at the port registers. Chip
+tools do not have that procedure, so they must take the port timing from the
+models or set the budgets under Port budgets against their own latency.
+
+The views were last written from the databases of runs slice-route-5 and
+top-route-5 (commit 277fa8e, record "Hand-off views, power intent and IR
+sum"). No hand-off has been written from run slice-final-2 or top-route-11.
 
 Outline and pins
 ----------------
 
 The macro's origin is the lower left corner of its die, and the pin edges
 below assume that it is placed unrotated. Signals use M1 to M7, the supply
-grid M8 and M9. The slices stand at these places inside it (final DEF of run
-top-route-1).
+grid M8 and M9. The floorplan script asks for the slices' lower left corners
+at (6.75, 6.75), (6.75, 173.88), (198.45, 6.75) and (198.45, 173.88) um, from
+6.75 um channels, a 31.32 um spine and the 160.38 um slice, and
+``place_macro`` moves each copy onto the top's tracks. These settings have
+not changed since run top-route-1, whose final DEF gives the origins below.
+They were not read from a later database.
 
 =============  =====================  ===========
 Instance       Origin, um             Orientation
@@ -68,37 +97,47 @@ Instance       Origin, um             Orientation
 ``u_slice_3``  (198.450, 173.916)     R180
 =============  =====================  ===========
 
-The pins lie in narrow windows near the spine, which runs from x = 167.13 to
-198.45 um, because M4 and M6 are closed over the slices apart from their
-bands at the die edge. Windows are measured from the top's abstract LEF of
-run handoff-1.
+The pin script constrains each group of pins to the region below, and the
+pin placer sets them inside it on M4 and M6 (east edge) or M5 and M7 (north
+and south edges). The pins lie in narrow windows near the spine, which runs
+from x = 167.13 to 198.45 um, because M4 and M6 are closed over the slices
+apart from their bands at the die edge. The windows were measured from the
+top's abstract LEF of run handoff-1 (databases of commit 7617d21). The pin
+script is the same today, but the windows of later builds were not measured.
 
-=========================================================  =====  ===============  ======
-Pins                                                       Edge   Window, um       Layers
-=========================================================  =====  ===============  ======
-Tile 0 (``tile_*[0]``, data bits 63:0)                     South  x 85.70-90.40    M5, M7
-Tile 1                                                     South  x 169.87-181.80  M5, M7
-Tile 2                                                     South  x 183.79-195.38  M5, M7
-Tile 3                                                     South  x 275.18-281.69  M5
-``nic_*``                                                  North  x 171.0-195.9    M5, M7
-AXI4-Lite, power handshake, ``irq``, clocks, resets, test  East   y 167.1-173.9    M4, M6
-=========================================================  =====  ===============  ======
+=========================================================  =====  =============  ===============  ======
+Pins                                                       Edge   Region, um     Window, um       Layers
+=========================================================  =====  =============  ===============  ======
+Tile 0 (``tile_*[0]``, data bits 63:0)                     South  x 1.0-90.4     x 85.70-90.40    M5, M7
+Tile 1                                                     South  x 92.4-181.8   x 169.87-181.80  M5, M7
+Tile 2                                                     South  x 183.8-273.2  x 183.79-195.38  M5, M7
+Tile 3                                                     South  x 275.2-364.6  x 275.18-281.69  M5
+``nic_*``                                                  North  whole edge     x 171.0-195.9    M5, M7
+AXI4-Lite, power handshake, ``irq``, clocks, resets, test  East   y 167.1-173.9  y 167.1-173.9    M4, M6
+=========================================================  =====  =============  ===============  ======
 
 Supplies and bumps
 ------------------
 
 The supply pins of the macro are its M9 straps, which run over the whole
-die height.
+die height. M9 is drawn as straps of at most 2 um (the deck's M9.W.5) in
+pairs of a supply strap and a ``VSS`` strap 1.2 um apart. Over the slices a
+group of ``VDD_SW`` pairs stands under every bump column and midway between
+them, every 25 um, and the spine carries the ``VDD`` pairs. The width of
+metal per net is chosen by the grid script's IR estimate before placement.
+The table gives the 6 um per net that the estimate of run top-route-4 kept.
+The width kept in later builds was not recorded.
 
-==========  ======================================  ==============================================
-Net         M9 straps                               Feeds
-==========  ======================================  ==============================================
-``VDD``     One of 12 um at x = 169.79-181.79       The top's cells and the two peer-list SRAMs
-``VDD_SW``  Twelve of 6 um, 25 um apart, over the   The slices' ``VDD`` pins, nothing else
-            slices
-``VSS``     Twelve of 6 um over the slices and one  Every cell, SRAM and slice
-            of 12 um in the spine
-==========  ======================================  ==============================================
+==========  ========================================  ============================================
+Net         M9 straps (6 um a net)                    Feeds
+==========  ========================================  ============================================
+``VDD``     Four of 2 um in a 24.4 um bundle centred  The top's cells and the two peer-list SRAMs
+            on the spine at x = 182.79 um
+``VDD_SW``  36 of 2 um over the slices, three in      The slices' ``VDD`` pins, nothing else
+            every 25 um
+``VSS``     One beside every ``VDD_SW`` and ``VDD``   Every cell, SRAM and slice
+            strap, 40 in all
+==========  ========================================  ============================================
 
 The layout carries no bump or pad. The grid was sized for a 50 um bump array
 of 7 x 7 bumps with 16 um pads, centred at x = 32.79 + 50i and
@@ -108,39 +147,45 @@ other places of the spine column (x = 182.79 um), and ``VDD_SW`` the
 remaining 20. Each pad lands on the strap of its own rail under it, and the
 grid's sizing runs fed every strap point under a pad.
 
-The currents below are the sign-off's workload power at TT (the slice's run
-of commit ef1db6c: 81.1 mW a slice; the top's run of commit 9bce606: 346.7
-mW, of which 22.2 mW are the top's own cells and SRAMs) at 1.25 times,
-divided by 0.70 V. They are estimates, because 60.5 mW of each
-slice's power and 14.8 mW of the top's are SRAM power: the SRAM models' own
-Liberty power with the specification's analysis power added on top. With
-the specification's SRAM figures alone a slice would draw about 38.8 mW.
+The currents below are the sign-off's workload power at 1.25 times, divided
+by 0.70 V. The slice's run signoff-slice-8 gives 81.3 mW a slice, and the
+top's run signoff-top-11 gives 347.9 mW. The top's run counts each slice at
+the slice's own figure, so 22.6 mW of it are the top's own cells and SRAMs.
+These are estimates, because the SRAM power is the SRAM models' own Liberty
+power with the specification's analysis power added on top. In the slice's
+sign-off run of commit 7617d21, 60.5 of its 81.2 mW were SRAM power, and in
+the top's run of commit 9bce606, 14.8 mW of the top's own. The
+specification's analysis power alone is 18 mW a slice and 10 mW for the two
+peer-list SRAMs.
 
 ==========  ==============  ===============  ============  =====  =============
 Rail        Workload, mW    At 1.25 x, mW    Current, mA   Bumps  mA per bump
 ==========  ==============  ===============  ============  =====  =============
-``VDD``     22.2            27.8             39.7          4      9.9
-``VDD_SW``  324.5           405.7            579.5         20     29.0
-``VSS``     346.7           433.4            619.2         25     24.8
+``VDD``     22.6            28.2             40.3          4      10.1
+``VDD_SW``  325.3           406.7            581.0         20     29.0
+``VSS``     347.9           434.9            621.3         25     24.9
 ==========  ==============  ===============  ============  =====  =============
 
 The static drop of the two levels adds along the path from a bump to a
 slice cell. ``make ir-sum`` adds the top's drop at each slice to the slice's
-own drop at its cells, both from the sign-off's ir check at the workload's
-power, scales the sum by 1.25 and holds it to the specification's 3%.
-Run ir-sum-2 (record "Hand-off views, power intent and IR sum"), on the
-sign-off runs of this pass, gives:
+own worst drop, both from the sign-off's ir check at the workload's power,
+scales the sum by 1.25 and holds it to the specification's 3%. Its latest
+run, ir-sum-3, read sign-off runs signoff-slice-6 (run slice-route-5) and
+signoff-top-7 (run top-route-5, commit 42c6ea8) and gave:
 
-============================  =========  ===========  ========  ========
-Rail                          Top, %     Slice, %     Sum, %    Limit, %
-============================  =========  ===========  ========  ========
-``VDD_SW`` to a slice cell    2.32       0.32         2.64      3.00
-``VDD`` to a top cell         1.22                    1.22      3.00
-``VSS`` from a slice cell     2.18       0.36         2.54      3.00
-``VSS`` from a top cell       0.73                    0.73      3.00
-============================  =========  ===========  ========  ========
+=================================  =========  ===========  ========  ========
+Rail                               Top, %     Slice, %     Sum, %    Limit, %
+=================================  =========  ===========  ========  ========
+``VDD_SW`` to the slices' ``VDD``  1.97       0.30         2.27      3.00
+``VDD`` to the top's cells         1.08                    1.08      3.00
+``VSS`` from the slices            1.79       0.29         2.09      3.00
+``VSS`` from the top's cells       1.20                    1.20      3.00
+=================================  =========  ===========  ========  ========
 
-The sign-off feeds each net over its M9 straps, not at the bumps, and hangs
+The slice's worst node in that run was a heap SRAM. The ir checks of
+signoff-slice-8 and signoff-top-11 passed each level's own share, 0.3% in
+the slice and 2.1% at the top, but the sum has not been run on them. The
+sign-off feeds each net over its M9 straps, not at the bumps, and hangs
 each slice's and each SRAM's whole current on one node at its centre. The
 first makes the top's figures low, the second high.
 
@@ -149,7 +194,7 @@ Power intent
 
 ``rtl/periyar_top.upf`` describes both domains in one file. The slice is a
 hardened block with one supply pair and no power management of its own, so
-it needs no file of its own: its ``VDD`` and ``VSS`` pins are joined to
+it needs no file of its own. Its ``VDD`` and ``VSS`` pins are joined to
 ``VDD_SW`` and ``VSS`` at the top. The domains, the power state table and
 the clamps are those of the implementation plan's section on power domains.
 
@@ -160,23 +205,36 @@ Supply sets          ``SS_ALWAYS_ON`` (``VDD``, ``VSS``), ``SS_SLICE`` (``VDD_SW
                      ``VSS``)
 Domains              ``PD_TOP`` (the top's scope), ``PD_SLICE`` (``u_slice_0`` to
                      ``u_slice_3``)
-Power states         ``RUN`` (all on), ``SLICES_OFF`` (``VDD_SW`` off)
+Power states         ``RUN`` (all on), ``SLICES_OFF`` (``VDD_SW`` off), supplies on
+                     at 0.63 to 0.77 V
 Isolation            ``ISO_SLICE_OUTPUTS``: every slice output, at the parent, on
-                     ``SS_ALWAYS_ON``, clamped to 0 while ``slice_clamp_enable`` is 1
+                     ``SS_ALWAYS_ON``, clamped to 0 while ``slice_clamp_enable`` is
+                     1
 Retention, switches  None
 ===================  ==============================================================
 
-The clamps are ordinary AND gates of the RTL (``slice_clamp``), so no tool
-may insert isolation cells of its own. The netlist is flat, and
-``slice_clamp_enable`` survives in it as the register ``clamp_enable_reg``
-(``QN`` = 0 while clamped) with ``test_mode`` at 0. ``make upf-check`` checks
-the file against the final netlists and databases of both levels: supply
-nets and pins, domain members, the supply of every cell, the clamp value of
-the RTL's clamp module, the absence of retention, and, with the enable
-asserted, that no register, SRAM or port follows a slice output. It passes
-in run upf-check-2 on the final databases. It does not judge the clamps
-with ``test_mode`` at 1, where the isolation cells of this build stay
-closed by the register alone (open items).
+The clamps are ordinary AND gates of the RTL (``slice_clamp``), which the
+UPF declares as existing isolation, so no tool may insert isolation cells of
+its own. Synthesis flattens the design and moves those gates behind the
+multiplexers that choose among the slices' outputs, which would leave
+always-on cells on unclamped slice outputs. The top's floorplan therefore
+puts an ``AND2x2_ASAP7_75t_L`` at each of the 360 slice output pins, fixed in
+the spine row beside the pin, and keeps repair buffers off the net between
+pin and gate. These gates take the RTL's pass term, the OR gate of
+``clamp_enable_reg/QN`` and ``test_mode`` that synthesis built, so
+``test_mode`` opens them for scan as it does in the RTL. The UPF's
+``slice_clamp_enable`` survives in the netlist as the register
+``clamp_enable_reg`` (``QN`` = 0 while clamped) with ``test_mode`` at 0.
+
+``make upf-check`` checks the file against the final netlists and databases
+of both levels: supply nets and pins, domain members, the supply of every
+cell, the clamp value of the RTL's clamp module, the absence of retention,
+that no register, SRAM or port follows a slice output while the enable is
+asserted, and that every clamp passes its output with ``test_mode`` at 1.
+It last ran on the databases of runs slice-route-5 and top-route-5, with no
+failure, and has not run on slice-final-2 or top-route-11. It does not
+judge the order of the clamp release and the slice reset, which the
+acceptance power cycle covers.
 
 Clocks
 ------
@@ -191,9 +249,10 @@ Clock           Pin           Period, ns   Relation
 
 The constraints take both clock pins as ideal sources with coincident rising
 edges, so any skew between the two pins adds to every transfer between the
-two domains. The block's own insertion delay, the mean clock arrival at its
-port registers, is in the table (sign-off run of 7617d21), and the top's
-timing models include it in their arcs.
+two domains. Port delays count from the block's own insertion delay, the
+mean clock arrival at its port registers, and the top's timing models carry
+it in their arcs. The table gives it from the sign-off run of commit
+7617d21, the last run that recorded it at every corner.
 
 ============  ==========  ==========  ==========
 Clock         SS, ns      TT, ns      FF, ns
@@ -202,10 +261,16 @@ Clock         SS, ns      TT, ns      FF, ns
 ``axi_clk``   0.770       0.563       0.452
 ============  ==========  ==========  ==========
 
-Port delays count from these mean arrivals. The chip's clock tree must
-therefore clock the tile, NIC and AXI flops facing the block about this much
-later than it delivers the edge to the block's pin, or the difference comes
-out of the port budgets.
+The top's tree has been rebuilt since. The slice tree is now counted from
+the slice's clock pin, which took about 60 ps off the top's insertion in run
+top-route-7, and a trunk of three ``BUFx12f`` repeaters from the clock port
+to the slice clock gates added about 60 ps in run top-route-9. The tree
+stage of run top-route-10, whose routed database run top-route-11 repaired,
+put the mean register clock at 523.3 ps at SS. The latency of the views in
+use must therefore be read from their timing models. The chip's clock tree
+must clock the tile, NIC and AXI flops facing the block that much later than
+it delivers the edge to the block's pins, or the difference comes out of the
+port budgets.
 
 Reset and power sequence
 ------------------------
@@ -218,11 +283,12 @@ first ``clk`` edge of a core reset. ``clk`` must therefore run during the
 core reset before ``VDD_SW`` may be off or ramping, and until that edge after
 ``VDD`` comes up the clamps are unknown.
 
-The handshake with the power manager runs as follows. Cycles are ``clk``
+The handshake with the power manager runs as below. Cycles are ``clk``
 cycles from the ``axi_clk`` edge at which the pin register takes the new
-``pm_off_req``, counted from the power sequencer's RTL and exercised by the
-bench's ``power`` run on the RTL and in the gate-level simulation of each
-level (sign-off runs of 7617d21).
+``pm_off_req``, with the engine idle, counted from the power sequencer's RTL.
+The bench's ``power`` run exercises it on the RTL, last in the bench check
+of signoff-top-11, and so does the acceptance power cycle on the final
+netlists of runs slice-route-5 and top-route-5 (commit 42c6ea8).
 
 ===========================================  ==========  =============================
 Step                                         Cycle       Note
@@ -232,13 +298,21 @@ Clamps closed                                1           Once no job or BIST run
 Slice reset asserted                         2
 Slice clock stopped                          6
 ``pm_off_ack`` = 1                           8           The rail may now go off
-``pm_off_req`` = 0 registered                0           The rail must be on and within
-                                                         0.63 to 0.77 V before this
+``pm_off_req`` = 0 registered                0           The rail must be on and
+                                                         within 0.63 to 0.77 V before
+                                                         this
 Slice clock started, reset still asserted    1
 Clamps opened                                17          After 16 clock edges in reset
 Slice reset released                         18
 ``pm_off_ack`` = 0                           20
 ===========================================  ==========  =============================
+
+If a job or BIST is running when the request arrives, the clamps close once
+it has ended, the slice reset and the clock stop follow 1 and 5 cycles
+later, and ``pm_off_ack`` rises at the first ``axi_clk`` edge after the
+clock has stopped. In the acceptance power cycle the request came during
+an exchange step, and the clamps closed at cycle 1287, the slice reset at
+1288 and ``pm_off_ack`` at 1293, after the job had returned its list.
 
 A core reset puts the sequencer in its off state with ``pm_off_ack`` = 1. It
 runs the power-on half of the table once it has sampled ``pm_off_req`` = 0
@@ -247,25 +321,31 @@ two ``axi_clk`` edges or more after the release.
 Scan
 ----
 
-Scan is full, in 18 chains, none of which crosses a domain boundary
-(``build/LEVEL/scan_chains.txt``, runs slice-route-2 and top-route-2). The
-flush check shifts a pattern through every chain of the final netlists. On
-this build it passes on the slice's four chains alone and on the top's two,
-and fails on the slices' chains read at the top (open items, record "Own
-checks after routing").
+Scan is full, in 18 chains, none of which crosses a domain boundary. The
+hand-off's chain files list each chain's flops in shift order. The flush
+check shifts a pattern through every chain of the final netlists. It passed
+on the slice's four chains of run slice-route-5 and on all 18 chains of the
+top of run top-route-5, read with the slices. The top's chains first passed
+on the scratch top top-n, once the isolation cells took the ``test_mode``
+term. The check has not run on slice-final-2 or top-route-11.
 
-==========  =========================  ============  ==============  =========
-Chains      Registers                  Clock pin     Flops a chain   Parity
-==========  =========================  ============  ==============  =========
-0 to 15     Slice s holds 4s to 4s+3   ``clk``       3,003           Odd
-16          The top's ``clk`` flops    ``clk``       3,890           Even
-17          The top's ``axi_clk``      ``axi_clk``   171             Odd
+==========  =========================  ============  ==============
+Chains      Registers                  Clock pin     Flops a chain
+==========  =========================  ============  ==============
+0 to 15     Slice s holds 4s to 4s+3   ``clk``       3,016
+16          The top's ``clk`` flops    ``clk``       3,899
+17          The top's ``axi_clk``      ``axi_clk``   171
             flops
-==========  =========================  ============  ==============  =========
+==========  =========================  ============  ==============
 
-Every scan flop (``SDFHx1``) has only an inverted output, so a chain of odd
-length delivers its pattern inverted. A load takes 3,890 shift cycles,
-38.9 us at 10 ns.
+The lengths are those that the flush of the scratch top top-n reported, on
+the slice of run slice-route-5. Since run top-route-9 synthesis keeps the
+four tile ports' output registers apart, which adds 198 ``clk`` flops to the
+top, so chain 16 of run top-route-11 is longer. Its length was not recorded,
+and the top's chain file gives it. Every scan flop (``SDFH``) has only an
+inverted output, so a chain of odd length delivers its pattern inverted. The
+slice chains are even and chain 17 is odd. A load takes as many shift cycles
+as chain 16 holds flops, 39.0 us at 10 ns for 3,899.
 
 ============================  ==============================================================
 Input                         In shift
@@ -285,26 +365,29 @@ coverage are not part of this hand-off.
 Port budgets
 ------------
 
-The top was closed against these budgets in ``func`` and ``slices_off``,
+The top is timed against these budgets in ``func`` and ``slices_off``,
 counted from the mean clock arrival at the port registers, with a
 ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output. Minimum
 delays are 0 in every mode. The slice's own budgets are derived in the
 implementation plan's section on slice port budgets.
 
-=======================================================  =============  ================
+=======================================================  =============  =================
 Ports                                                    Clock          Max delay, ps
-=======================================================  =============  ================
+=======================================================  =============  =================
 ``tile_*``                                               ``clk``        530
 ``nic_*``                                                ``clk``        640
 ``s_axi_*``, ``pm_off_req``, ``pm_off_ack``, ``irq``     ``axi_clk``    940
 ``scan_in``, ``scan_out``                                ``clk``        392
 ``rst_n``, ``axi_rst_n`` to their synchronizers          none           1,176 (max delay)
 Every input and output in ``shift``                      ``scan_clk``   4,000
-=======================================================  =============  ================
+=======================================================  =============  =================
 
-The sign-off run of 9bce606 measured 56.5 ps of skew among the port
-registers at SS, and every tile and NIC port met its budget but the
-``nic_link_up`` output, 7.2 ps short at SS (open items).
+Run top-route-11 met these budgets in sign-off run signoff-top-11, with
+setup +41.6 ps at SS and hold +4.3 ps at FF. Its clocks check, which holds
+the port registers within 58.8 ps of their mean at SS, passed. Run
+top-route-12, built with the port-buffer fix of commit 672f5fd, missed setup
+by 98.0 ps on ``tile_out_last[3]`` and was not judged by sign-off (Open
+items).
 
 SRAM models
 -----------
@@ -330,36 +413,46 @@ of the same names and pins, or redo the views.
 Open items
 ----------
 
-==========================================  ==================================================  ============================
-Item                                        Figure                                              Run
-==========================================  ==================================================  ============================
-Slice timing                                Setup -113.8 ps at SS (834 endpoints), hold -26.2   slice-route-2
-                                            ps at FF, 355 slew pins at SS
-Slice routing, LVS                          15 router markers and 2 shorts at the bottom heap   slice-route-2
-                                            SRAM pair, inside the M6 band
-Slice M6 band                               836 tracks counted free, 819 of them legal beside   slice-sram-pins.rst
-                                            the straps (a third is 836)
-Top timing                                  Hold -64.1 ps at SS, -48.5 ps at FF (``axi_clk``    top-route-2
-                                            into the job control), setup -7.2 ps on
-                                            ``nic_link_up``
-Top electrical, clocks                      186 slew pins at SS (worst 420 ps), clock pin slew  top-route-2
-                                            83.1 ps at TT on 1 pin
-Top routing                                 2 M6 spacing markers at the east slices' west edge  top-route-2
-Top DRC                                     M6.W.2 1,073 and M9.W.5 26 in the power grid's      top-route-2
-                                            straps and via stacks
-Skew between the levels                     103.4 ps across the pins of ``u_slice_0`` at SS     own checks of 9bce606
-                                            against 100 ps
-Scan in test mode                           The isolation cells at the slice outputs close the  own checks of 9bce606
-                                            slices' chains in ``shift``: their enable lacks
-                                            the ``test_mode`` term, and the top's scan flush
-                                            fails
-``scan_out`` after power-on                 Unknown for 3 cycles as the clamps open, since      acceptance, dfd3ded
-                                            ``scan_out`` is not gated by ``test_mode``
-Scan chain length                           The top's clk chain holds 3,890 flops against       top-scan-balance.rst
-                                            3,003 in a slice chain
-Constraints                                 The SDCs source the sign-off tool's                 handoff-1
-                                            ``at_mean_arrival`` procedure, which chip tools do
-                                            not have
-Timing models                               ``func`` only; ``slices_off`` and ``shift`` are     handoff-1
-                                            not modelled
-==========================================  ==================================================  ============================
+The first four rows hold the entries of ``signoff/pending``. The top's
+misses come from its latest full sign-off run and from run top-route-12,
+which the flow of commit 672f5fd built and sign-off has not judged. The ECO
+at the top now splits long wires with repeaters (commit e3ca475), which has
+not been run.
+
+==============================  ==============================================================  ==========================
+Item                            Figure                                                          Run
+==============================  ==============================================================  ==========================
+Top structure, equiv and rtl    Structure, equiv and rtl fail on 16 loops and 16 fighting       signoff-top-11 on
+                                drivers on ``scan_out[15:0]`` in the final netlist. The held    top-route-11 (2dc2a06)
+                                outputs' port buffers had left each port's name on its
+                                driver's net. Fixed in the place stage at commit 672f5fd,
+                                where each port stands alone on its net in the placed top of
+                                top-route-12, not yet judged by sign-off
+Top electrical                  3 pins over the 320 ps limit at every corner, worst             signoff-top-11 on
+                                ``wire5795/A`` 416.2 ps at SS, inputs of long single-load nets  top-route-11 (2dc2a06),
+                                whose strong drivers the far-load buffering replaced by a       top-route-12 (672f5fd)
+                                ``BUFx4f``. Run top-route-12 has 6 pins over at SS, worst
+                                ``output4536/A`` 611.7 ps, not judged
+Top slack                       -98.0 ps at SS on ``tile_out_last[3]``, whose output buffer     top-route-12 (672f5fd)
+                                sees 611.7 ps of slew behind a long wire that the ECO left
+                                unbuffered. Hold +4.0 ps at FF. Run top-route-11 passed with
+                                +41.6 ps and +4.3 ps
+Flat timing                     Fails on each level's own misses. Setup -648.8 ps at SS in      own checks on
+                                ``func`` (``nic_tx_data[97]``), hold -8.5 ps at SS and -1.9 ps  slice-route-5 and
+                                at FF in ``func``, -4.3 ps at FF in ``slices_off``, and in      top-route-5 (42c6ea8)
+                                ``shift`` -21.0 ps at SS and -17.8 ps at FF, the worst a
+                                removal check from ``axi_rst_n`` into
+                                ``u_axi_reset_sync.first_stage_reg``. Not run again on the
+                                later databases
+Top scan chain balance          Chain 16 holds 3,899 flops and chain 17 171, against 3,016 in   top-n (scratch),
+                                a slice chain, so the top sets the shift length. The            slice-route-5
+                                specification keeps ``clk`` and ``axi_clk`` flops on separate
+                                chains and gives the top two, so the lengths stand as built
+                                (record "Top scan chain lengths")
+Checks on the latest databases  The acceptance power cycle and BIST, the scan flush, the plan   slice-route-5 and
+                                targets, the four-state reset check, the UPF check, the IR sum  top-route-5 (42c6ea8)
+                                and the hand-off last ran on slice-route-5 and top-route-5,
+                                and not on slice-final-2 or top-route-11
+Top tree stage                  A make run and a run by hand of the top's tree stage did not    not recorded
+                                give the same tree, cause not traced
+==============================  ==============================================================  ==========================

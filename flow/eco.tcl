@@ -245,10 +245,22 @@ puts [exec cat $report]
 # scan_en is freed, as in every repair of the flow, so that shift paths
 # count.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set far_margin [expr {[info exists ::env(ECO_FAR_LOAD_SLEW_MARGIN)] ? $::env(ECO_FAR_LOAD_SLEW_MARGIN) : 0}]
-set repeater_um [expr {[info exists ::env(ECO_REPEATER_UM)] ? $::env(ECO_REPEATER_UM) : 0}]
-set far_buffers [buffer_far_loads BUFx4f_ASAP7_75t_L $::env(ECO_FAR_LOAD_UM) $far_margin $repeater_um]
+
+# Repeaters go in first, on the routed wires over the slew limit. After
+# repair_design the changed nets have placement estimates only, which put a
+# 190 um wire across a slice under the limit that routed at 592.8 ps (run
+# top-route-13). Wires within the margin are left to repair_design: with
+# them, 536 repeaters went on 261 nets of that run.
+if {[info exists ::env(ECO_REPEATER_UM)]} {
+  set repeaters [buffer_far_loads BUFx4f_ASAP7_75t_L $::env(ECO_FAR_LOAD_UM) 0 $::env(ECO_REPEATER_UM)]
+  set out [open $report a]
+  puts $out "repeaters on routed wires over the slew limit: $repeaters"
+  close $out
+}
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set far_buffers [buffer_far_loads BUFx4f_ASAP7_75t_L $::env(ECO_FAR_LOAD_UM) $far_margin]
 set out [open $report a]
 puts $out "buffers for the far loads of nets still over the slew limit: $far_buffers"
 close $out

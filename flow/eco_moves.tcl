@@ -130,36 +130,57 @@ proc buffer_far_loads {buffer_cell far_um {margin 0} {repeater_um 0}} {
 }
 
 # Repeater places on the way from (x0, y0) to (x1, y1), every piece at most
-# piece long. The way is one of the two L-shaped routes between the ends
-# (across first or up first), the one on which more of the places lie
-# outside the hardened blocks and SRAMs, since a buffer is placed in rows
-# only; a place inside one moves along its route to the nearest free point.
+# piece long. A buffer can stand in rows only, and a wire straight across a
+# slice has none under it: there the repair's buffers were legalized to the
+# slice's edges, and one 190 um hop across the south-east slice drove
+# tile_out_last[3]'s output buffer at 430 ps (592.8 ps after the ECO, run
+# top-route-13). The candidate routes are the two L-shaped ones and those
+# that run along a channel between the large blocks (the spine, the
+# centre and edge channels). The shortest route on which every place lies
+# in rows, within half a piece of where it is due, is taken; failing that,
+# the one with the fewest places left out.
 proc repeater_points {x0 y0 x1 y1 piece} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set pieces [expr {int(ceil(double($length) / $piece))}]
-  if {$pieces < 2} {
-    return {}
-  }
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
   set blocks {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set large {}
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend blocks $rect
+      if {[$box getDX] > 100 * [$block getDbUnitsPerMicron] && [$box getDY] > 100 * [$block getDbUnitsPerMicron]} {
+        lappend large $rect
+      }
     }
   }
+  set routes [list \
+    [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] \
+    [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]]
+  foreach x [channel_centres $large 0 2 [$core xMin] [$core xMax]] {
+    lappend routes [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]]
+  }
+  foreach y [channel_centres $large 1 3 [$core yMin] [$core yMax]] {
+    lappend routes [list [list $x0 $y0] [list $x0 $y] [list $x1 $y] [list $x1 $y1]]
+  }
   set best {}
-  set best_free -1
-  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-    set route [list [list $x0 $y0] $corner [list $x1 $y1]]
+  set best_missing -1
+  set best_length 0
+  foreach route $routes {
+    set length [route_length $route]
+    set pieces [expr {int(ceil(double($length) / $piece))}]
+    if {$pieces < 2} {
+      return {}
+    }
     set points {}
-    set free 0
+    set missing 0
+    set step [expr {double($piece) / 10}]
     for {set index 1} {$index < $pieces} {incr index} {
       set want [expr {double($length) * $index / $pieces}]
       set found {}
-      # nearest free point along the route, in steps of a fortieth of it
-      for {set step 0} {$step <= 40} {incr step} {
+      for {set shift 0} {$shift <= 5 && ![llength $found]} {incr shift} {
         foreach sign {1 -1} {
-          set at [expr {$want + $sign * $step * double($length) / 40}]
+          set at [expr {$want + $sign * $shift * $step}]
           if {$at <= 0 || $at >= $length} {
             continue
           }
@@ -169,39 +190,62 @@ proc repeater_points {x0 y0 x1 y1 piece} {
             break
           }
         }
-        if {[llength $found]} {
-          break
-        }
       }
       if {[llength $found]} {
-        incr free
-        if {$step == 0} {
-          incr free
-        }
         lappend points $found
+      } else {
+        incr missing
       }
     }
-    if {$free > $best_free} {
+    if {$best_missing < 0 || $missing < $best_missing || ($missing == $best_missing && $length < $best_length)} {
       set best $points
-      set best_free $free
+      set best_missing $missing
+      set best_length $length
     }
   }
   return $best
 }
 
-proc route_point {route at} {
-  lassign $route start corner end
-  lassign $start x0 y0
-  lassign $corner xc yc
-  lassign $end x1 y1
-  set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
-  if {$at <= $first} {
-    set fraction [expr {$first > 0 ? $at / $first : 0}]
-    return [list [expr {round($x0 + $fraction * ($xc - $x0))}] [expr {round($y0 + $fraction * ($yc - $y0))}]]
+# centres of the gaps between the large blocks along one axis (low and
+# high are the indices of a box's edges on it)
+proc channel_centres {boxes low high from to} {
+  set edges [lsort -integer -index 0 [lmap box $boxes {list [lindex $box $low] [lindex $box $high]}]]
+  set centres {}
+  set reach $from
+  foreach edge $edges {
+    lassign $edge start end
+    if {$start > $reach} {
+      lappend centres [expr {($reach + $start) / 2}]
+    }
+    set reach [expr {max($reach, $end)}]
   }
-  set second [expr {abs($x1 - $xc) + abs($y1 - $yc)}]
-  set fraction [expr {$second > 0 ? ($at - $first) / $second : 0}]
-  return [list [expr {round($xc + $fraction * ($x1 - $xc))}] [expr {round($yc + $fraction * ($y1 - $yc))}]]
+  if {$to > $reach} {
+    lappend centres [expr {($reach + $to) / 2}]
+  }
+  return $centres
+}
+
+proc route_length {route} {
+  set length 0
+  for {set index 1} {$index < [llength $route]} {incr index} {
+    lassign [lindex $route [expr {$index - 1}]] xa ya
+    lassign [lindex $route $index] xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $length
+}
+
+proc route_point {route at} {
+  for {set index 1} {$index < [llength $route]} {incr index} {
+    lassign [lindex $route [expr {$index - 1}]] xa ya
+    lassign [lindex $route $index] xb yb
+    set part [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$at <= $part || $index == [llength $route] - 1} {
+      set fraction [expr {$part > 0 ? min(1.0, double($at) / $part) : 0}]
+      return [list [expr {round($xa + $fraction * ($xb - $xa))}] [expr {round($ya + $fraction * ($yb - $ya))}]]
+    }
+    set at [expr {$at - $part}]
+  }
 }
 
 proc inside_any {point boxes} {

@@ -146,3 +146,55 @@ slices and SRAMs (``ECO_REPEATER_UM``, ``flow/eco_moves.tcl``). A buffer
 goes beside the driver first only where it helps there: some loads are
 near, or the driver is weaker than the buffer. The slice keeps the rule as
 it was (no repeaters).
+
+Run top-route-13
+----------------
+
+Run top-route-13 (commit cd2c7c6) was built by make from synthesis in a
+second build folder on the slice of the clean sign-off run (its
+``9_eco.odb`` again equal byte for byte to slice-final-2's). Its place stage
+is that of top-route-12, and so were its wires: the global route ended
+without overflow and the detailed route with 0 markers after 755 s. The
+ECO then added repeaters after repair_design, as commit e3ca475 had it:
+
+==================================  ==============================
+Figure                              top-route-13
+==================================  ==============================
+Slew pins over 320 ps, routed,      1 (``output4536/A``, 430.1 ps)
+before the ECO
+Nets given repeaters (after         101, with 178 buffers
+repair_design)
+ECO route                           208 markers after 64
+                                    iterations, 117 on new nets
+Setup at SS after the ECO           -94.8 ps (``tile_out_last[3]``)
+Hold at FF after the ECO            +4.6 ps
+Slew pins over 320 ps after the     1 (``output4536/A``, 592.8 ps)
+ECO
+==================================  ==============================
+
+The port register of ``tile_out_last[3]`` stands in the spine at
+(192.0, 278.5) um and its output buffer at the pin, (278.4, 3.9) um. The
+place stage's repair had strung six ``BUFx16f`` along the wire, and their
+legalization took the last four from over the south-east slice into the
+centre channel at y = 169 um, so that the last of them drove 190 um straight
+across the slice to the output buffer::
+
+    wire5010  BUFx16f  (249.4, 169.4)
+    wire5708  BUFx16f  (253.1, 169.4)
+    output4536/A       (278.4,   3.9)   430.1 ps routed
+
+Repair_design in the ECO put one more ``BUFx16f`` beside ``wire5708``, and on
+the placement estimates of that new net the slew read under the margin, so
+the far-load buffering after it never saw the net. Its repeaters went on
+101 nets within the margin, in the spine, where 117 of the route's 208
+markers lie on their nets.
+
+The ECO now adds repeaters first, on the routed wires over the limit
+(margin 0), before repair_design changes them. Candidate routes are the two
+L-shaped ones and those along a channel between the slices, and the
+shortest on which every place lies in rows within half a piece is taken.
+On the trimmed database of top-route-13 the wire above gets five repeaters
+through the centre channel, the spine and the south channel, one gap of
+91 um left where a peer-list SRAM fills the spine. With the margin of 10%
+the same call took 261 nets and 536 buffers, so the margin stays with
+repair_design.

@@ -305,5 +305,9 @@ the edge channels and the top's clock trees gained delay chains.
        registers into one flop per bit that drove all four pins. The flow
        now keeps them as the RTL writes them, and every tile and NIC
        output meets setup at SS in run top-route-10 (worst +33.2 ps
-       over all endpoints).
+       over all endpoints). Legalization can still take the place
+       stage's repeaters off a wire that crosses a slice (one 190 um hop
+       to ``tile_out_last[3]``, -94.8 ps in run top-route-13), so the ECO
+       now repeats routed wires over the slew limit along the channels
+       first (+27.1 ps at SS in run top-route-14).
      - The top's routed timing at SS on every tile and NIC output.

@@ -379,7 +379,20 @@ whose net stays over the slew limit are moved onto a buffer beside the
 driver. At the top this takes the nets within 10% of the limit as well
 (``ECO_FAR_LOAD_SLEW_MARGIN``), because nets that the repair left between
 288 and 320 ps on its estimates came out of its route up to 329 ps, with
-new wires beside them (run top-route-10). New cells keep a free site on each side, every
+new wires beside them (run top-route-10). A buffer beside a strong driver
+only moves the whole wire onto a weaker one, so a net whose every load is
+far and whose driver is a buffer at least as strong as ``BUFx4f`` is left
+to the next step.
+
+At the top the routed wires over the slew limit first get repeaters, before
+the resizer changes them (``ECO_REPEATER_UM``, 60 um). After repair_design a
+changed net has placement estimates only, and one 190 um wire across a
+slice read under the limit there and routed at 592.8 ps (run top-route-13).
+The repeaters stand along the shortest of the two L-shaped routes and the
+routes through the channels between the slices on which each of them lies
+in rows within half a piece of its place, because a buffer that falls on a
+slice is legalized to the slice's edge and leaves the wire across it
+undivided. New cells keep a free site on each side, every
 unchanged cell is locked while they are legalized, and only the nets whose
 pin list changed or whose cells moved lose their wires; an incremental
 global route gives them guides and the detailed router routes them over

@@ -139,6 +139,13 @@ top-route-11           2dc2a06      top         ECO,       +41.6       0       +
 top-route-12           672f5fd      top         ECO,       -98.0       not     +4.0 (FF)   6 slew pins;  top-route-9.rst
                                                 extracted              read                database
                                                                                            lost
+slice-final-3          e3ca475      slice       ECO,       +6.26       0       +4.95       same          top-route-9.rst
+                                                extracted                      (FF)        9_eco.odb
+                                                                                           as final-2
+top-route-13           cd2c7c6      top         ECO,       -94.8       -0.09   +4.6        ECO 208       top-route-9.rst
+                                                extracted                                  markers
+top-route-14           0956cb5      top         ECO,       +27.1       0       -24.0 (FF)  0 markers;    top-route-9.rst
+                                                extracted                                  2 slew pins
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -192,4 +199,12 @@ signoff-top-11         2dc2a06      top         FAIL, 25 passed, with --record (
                                                 structure, equiv and rtl fail on loops through
                                                 scan_out; electrical open (3 slew pins, 416.2 ps); slack,
                                                 clocks, drc, lvs, ir, gatesim, mutants, bench pass
+signoff-slice-9        e3ca475      slice       SIGNOFF PASS, 28 passed, with --record (run slice-final-3,  top-route-9.rst
+                                                the slice part of a make signoff from an empty build
+                                                folder; its top part was stopped, the top repeating
+                                                top-route-13)
+signoff-top-12         0956cb5      top         FAIL, 24 passed, with --record (run top-route-14):          top-route-9.rst
+                                                structure, equiv, rtl fail only on stale pending rows;
+                                                open slack (hold -24.0 ps at FF), electrical (2 slew
+                                                pins, 361.0 ps); drc, lvs, clocks, ir, gatesim pass
 =====================  ===========  ==========  ==========================================================  ==============

@@ -198,3 +198,83 @@ through the centre channel, the spine and the south channel, one gap of
 91 um left where a peer-list SRAM fills the spine. With the margin of 10%
 the same call took 261 nets and 536 buffers, so the margin stays with
 repair_design.
+
+Run top-route-14 and sign-off run signoff-top-12
+------------------------------------------------
+
+Run top-route-14 (commit 0956cb5) ran the ECO and final stages by make on
+the routed top of top-route-13, with the repeaters first. The slice's ECO
+ran again for its changed script and wrote the same ``9_eco.odb`` byte for
+byte. The ECO put 295 repeaters on the routed wires over the limit (the
+tile_out_last[3] wire took five, through the centre channel, the spine and
+the south channel), 81 far-load buffers after repair_design and 92 hold
+buffers, and its route ended with 0 markers.
+
+==================================  ===============  ===============
+Figure                              top-route-13     top-route-14
+==================================  ===============  ===============
+ECO route                           208 markers      0 markers
+Setup at SS (final)                 -94.8 ps         +27.1 ps
+Hold at TT (final)                  not read         -11.6 ps
+Hold at FF (final)                  +4.6 ps          -24.0 ps (38)
+Slew pins over 320 ps at SS         1 (592.8 ps)     2 (361.0 ps)
+==================================  ===============  ===============
+
+The full sign-off run signoff-top-12 on top-route-14 (``--record``) ended
+SIGNOFF FAIL with 24 checks passed, drc among them in 1,952 s. Structure,
+equiv and rtl failed only on their pending rows, under which nothing fails
+any more (the ``scan_out`` loops are gone), and the rows were removed.
+Slack and electrical stay open::
+
+    fail hold/func/FF: -0.024006 ns (at least 0), bist_fail[29]_reg/QN to
+      u_axi_regs.bist_fail_q[29]_reg/D; 38 of 10759 endpoints miss
+    fail removal/shift/FF: -0.013999 ns (at least 0), axi_rst_n to
+      u_axi_reset_sync.first_stage_reg/RESETN; 2 of 6 endpoints miss
+    fail slew/func/SS: 2 pins over; worst place2572/A 0.361 ns (at most 0.32)
+
+The hold misses all end at ``axi_clk`` registers of ``u_axi_regs`` fed from
+``clk`` registers. At FF the capture clock of ``bist_fail_q[29]`` arrives at
+346.1 ps after the ECO against 319.0 ps on the trimmed database that its
+hold repair saw, and nearly all of it is the stage of the branch buffer
+``clkbuf_3_5_0_axi_clk`` (46.3 ps before, 71.4 ps after). The launch clock
+changed by less. Which of the ECO's changes slowed that stage (a rerouted
+clock net beside the new cells of the centre channel is the likeliest) was
+not traced. The two slew pins are inputs of ``BUFx6f`` buffers at the
+spine's centre, each driven by a ``BUFx3`` 142 to 154 um up the spine. Their
+wires were under the limit before the ECO's route, so the repeaters did not
+take them.
+
+Own checks and acceptance runs on slice-final-2 and top-route-14 (commit
+0956cb5):
+
+==============================  ===================================================
+Check                           Result
+==============================  ===================================================
+flat timing                     setup passes in every mode at SS and FF (func
+                                +6.3 ps at SS); hold fails at FF (-24.0 ps in func
+                                and slices_off, the top's misses above) and in
+                                shift at SS (-3.5 ps, axi_rst_n removal)
+plan targets                    pass; skew across the slice pins 51.6 to 81.5 ps
+                                at SS, 32.9 to 54.0 ps at FF
+scan flush                      both pass; top chains 16 and 17 hold 4,097 and 171
+                                flops, each slice chain 3,016
+four-state reset                passes on the top's RTL, the slice netlist and
+                                the netlists of both levels
+power cycle                     passes, 4,509 cycles in 693 s; all 5 bad netlists
+                                caught
+BIST on the netlists            passes clean; fails on the slice SRAM and the
+                                peer-list SRAM stuck bits (385 to 391 s a run)
+UPF check                       0 failed
+IR sum at 1.25 times            VDD_SW 2.27%, VSS 2.09%, VDD 1.09% against 3%
+hand-off                        ``make handoff`` wrote every view in 69 s
+==============================  ===================================================
+
+A ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, started
+at commit f5b6b36, built the slice from synthesis (run slice-final-3, its
+ECO stage on the scripts of commit e3ca475; synthesis 54 s, placement
+622 s, tree 269 s, global route 458 s, detailed route 2,076 s to 0
+markers, ECO 965 s) and signed it off: signoff-slice-9, SIGNOFF PASS with
+28 checks passed, every figure in ``runs/signoff.csv`` unchanged. Its
+``9_eco.odb`` is the one of slice-final-2 byte for byte. The run's top part
+was stopped by hand at its ECO, since its place stage was that of
+top-route-13, which had already shown the misses above.

@@ -15,9 +15,9 @@ The routed slice (LEF orientation R0, spine edge east): heap logic in red
 with its eight register-file SRAMs in two columns, merge tree in blue, run
 store SRAMs in the middle, combiner in orange, fill, decap and unnamed repair
 cells in grey. Picture from `scripts/layout_picture.py` on `6_final.odb` of
-the signed-off run slice-final-2 (commit 1e54d64). The routed top of run
-top-route-5 (commit 42c6ea8; not redrawn for top-route-8) is in
-`runs/top_final.png`, and the placement
+the signed-off run slice-final-2 (commit 1e54d64), which slice-final-3
+rebuilt byte for byte. The routed top of run top-route-14 (commit 0956cb5)
+is in `runs/top_final.png`, and the placement
 pictures of the first full pass in `runs/slice_place.png` and
 `runs/top_place.png`.
 
@@ -25,57 +25,59 @@ pictures of the first full pass in `runs/slice_place.png` and
 
 The design is **not signed off**; the slice is. Both levels are built by
 `make` from synthesis to GDS, each with an ECO stage on its routed database
-(`flow/eco.tcl`), and judged by `signoff run`.
+(`flow/eco.tcl`), and judged by `signoff run`. Figures below come from
+commit 0956cb5 (flow) and the runs named in each row; records are in
+`runs/top-route-9.rst`.
 
-- The slice, run slice-final-2 (make, commit 1e54d64, rebuilt byte for byte
-  by make at later commits up to 672f5fd; record `runs/slice-eco.rst`), sign-off run
-  signoff-slice-8: **SIGNOFF PASS**, 28 checks passed. Setup +6.3 ps at SS,
-  hold +5.0 ps at FF, no slew or capacitance pin over its limit, 0 router
-  markers.
-- The top, run top-route-11 (commit 2dc2a06; record `runs/top-route-9.rst`),
-  full sign-off run signoff-top-11 with `--record`: **SIGNOFF FAIL**, 25
-  checks passed, slack (setup +41.6 ps at SS, hold +4.3 ps at FF), clocks,
-  routing, drc, lvs, ir, power, gatesim, bench, coverage and mutants among
-  them. Failed: structure, equiv and rtl, on loops through `scan_out[15:0]`
-  that the held outputs' port buffers made in the written netlist (fixed in
-  commit 672f5fd, not yet judged); open: electrical, 3 slew pins up to
-  416.2 ps. Run top-route-12 (commit 672f5fd) missed setup by 98.0 ps on
-  `tile_out_last[3]`, behind a long wire that the ECO had left unbuffered;
-  the ECO at the top now splits such wires with repeaters (not yet run).
+- The slice, run slice-final-3 (a `make signoff` from an empty build
+  folder; its `9_eco.odb` equals slice-final-2's byte for byte), sign-off
+  run signoff-slice-9: **SIGNOFF PASS**, 28 checks passed. Setup +6.3 ps
+  at SS, hold +5.0 ps at FF, no slew or capacitance pin over its limit, 0
+  router markers.
+- The top, run top-route-14 (make, commit 0956cb5), full sign-off run
+  signoff-top-12 with `--record`: **SIGNOFF FAIL**, 24 checks passed,
+  routing, drc, lvs, clocks, ir, power, gatesim, bench, coverage and
+  mutants among them. Structure, equiv and rtl failed only on pending rows
+  under which nothing fails any more (the rows are removed). Open: slack,
+  hold -24.0 ps at FF and -11.6 ps at TT on 38 endpoints from `clk`
+  registers into `u_axi_regs` (an `axi_clk` branch buffer 25 ps slower
+  after the ECO's route, cause not traced), and electrical, 2 slew pins up
+  to 361.0 ps. Setup +27.1 ps at SS.
 
-Open, with the cause found where it is known (records in `runs/`): the
-top's items above (`signoff/pending`); flat timing (not rerun on the new
-databases); the top's scan chains (3,899 and 171 flops), which the
-specification's rules keep apart (`top-scan-balance.rst`); release 1.0,
-which waits for sign-off of both levels. The top's tree stage did not
-repeat exactly between a make run and a run by hand (cause not traced).
+Open, with the cause found where it is known: the top's slack and
+electrical rows and flat timing's hold at FF (`signoff/pending`); the
+top's scan chains (4,097 and 171 flops against 3,016 in a slice chain),
+which the specification's rules keep apart (`top-scan-balance.rst`);
+release 1.0, which waits for sign-off of both levels. The own checks other
+than flat timing, the acceptance runs, the UPF check, the IR sum and
+`make handoff` pass on slice-final-3 and top-route-14.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | +6.3 ps at SS after the ECO | slice-final-2, signoff-slice-8 (1e54d64) |
-| hold, slice | met at every corner | +20.5 ps SS, +5.0 ps FF | slice-final-2 (1e54d64) |
-| core clock, top | as above, with the slice's final view | setup -27.4 ps at SS (1 of 457 outputs); hold -12.2 ps at FF (45 endpoints) | signoff-top-9 --only, top-route-8 (1e54d64) |
-| flat timing | both levels with their parasitics, every mode, SS and FF | fails on each level's own misses and a 21.0 ps removal miss on `axi_rst_n` in shift; no path across a slice pin misses | own checks on slice-route-5 and top-route-5 (42c6ea8) |
+| core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | +6.3 ps at SS after the ECO | slice-final-3, signoff-slice-9 |
+| hold, slice | met at every corner | +20.5 ps SS, +5.0 ps FF | slice-final-3 |
+| core clock, top | as above, with the slice's final view | setup +27.1 ps at SS; hold -24.0 ps at FF, -11.6 ps at TT (38 endpoints into `u_axi_regs`) | signoff-top-12, top-route-14 (0956cb5) |
+| flat timing | both levels with their parasitics, every mode, SS and FF | setup passes everywhere (+6.3 ps at SS in func); hold fails at FF (-24.0 ps, the top's own misses) and in shift at SS (-3.5 ps, `axi_rst_n` removal); no path across a slice pin misses | own checks on slice-final-3 and top-route-14 (0956cb5) |
 | exchange step | at most 1,800 cycles | 1,670 cycles (`FIGURE exchange_cycles`) | signoff-top-7 (42c6ea8) |
 | bench | all runs pass at both levels | slice 15 of 15, top 16 of 16; gatesim 24 of 24 on each final netlist | sign-off, ef1db6c and 9bce606 |
 | coverage | 90% of lines and branches | slice 99.25% and 99.17%, top 99.38% and 98.86% | sign-off function runs, dfd3ded |
 | mutants | 26 of 30 and 14 of 20 | slice 27 and 16, top 26 and 16; survivors listed by the runs | sign-off, ef1db6c and 9bce606 |
 | slice size | 72,000 cells (planned) | 71,638 cells at synthesis | signoff-slice-6, 02a7740 |
-| top size | 19,000 cells (planned) | 18,748 cells at synthesis | signoff-top-7 (42c6ea8) |
+| top size | 19,000 cells (planned) | 19,292 cells at synthesis (the four tile ports' output registers kept apart) | signoff-top-12 (0956cb5) |
 | utilization | 53% | slice 54.2% of its core, top 57.5% of the spine | plan targets on slice-route-5 and top-route-5, 42c6ea8 |
 | outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square, die 365.58 x 341.01 um | plan targets, 9bce606 |
 | M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) | plan targets on slice-route-5, 42c6ea8 |
 | SLVT share | at most 25% of cells | 0% at both levels | plan targets, 9bce606 |
-| clock trees | slew at most 60 ps at typical | slice passes; top 43.6 ps, port registers within 47.9 ps of the mean at SS (58.8 ps allowed) | signoff-slice-6 (02a7740) and signoff-top-7 (42c6ea8) |
-| skew between the levels | 100 ps (plan) | 73.3 to 78.5 ps across the slice pins at SS, 41.2 to 45.4 ps at FF | plan targets on top-route-5 (42c6ea8) |
+| clock trees | slew at most 60 ps at typical | slice passes; top 42.4 ps, port registers within 35.1 ps (clk) and 57.0 ps (axi_clk) of the mean at SS | signoff-slice-9 and signoff-top-12 (0956cb5) |
+| skew between the levels | 100 ps (plan) | 51.6 to 81.5 ps across the slice pins at SS, 32.9 to 54.0 ps at FF | plan targets on top-route-14 (0956cb5) |
 | IR drop, slice | 0.3% | 0.238% VDD, 0.235% VSS (heap SRAM nodes) | signoff-slice-5, 7ff1748 |
-| IR drop, top | 2.1% | VDD_SW 1.58%, VSS 1.43%, VDD 0.86% | signoff-top-7 (42c6ea8) |
-| IR drop, both levels | 3% at 1.25 times the workload | `VDD_SW` 2.27%, `VSS` 2.09%, `VDD` 1.08% | ir-sum-3 on signoff-slice-6 and signoff-top-7 |
-| detailed routing | no marker | none at either level | signoff-slice-6 (02a7740) and signoff-top-7 (42c6ea8) |
-| LVS | clean | slice clean; top clean with the slices traced to their pins | signoff-slice-6 (02a7740) and signoff-top-7 (42c6ea8) |
-| DRC | clean | slice passes on 58 of 289 windows; top passes on 259 of 1,295 windows | signoff-slice-6 (02a7740) and signoff-top-7 (42c6ea8) |
-| acceptance | power cycle and BIST on the final netlists | power cycle passes and its 5 bad netlists are caught; BIST passes and catches both stuck bits | acceptance-netlist.rst, slice-route-5 and top-route-5 (42c6ea8) |
-| sign-off | SIGNOFF PASS | slice SIGNOFF PASS (28 passed); top not run in full, --only run FAIL on clocks, open slack and electrical | signoff-slice-8 (1825f5b) and signoff-top-9 (1e54d64) |
+| IR drop, top | 2.1% | VDD_SW 1.58%, VSS 1.43%, VDD 0.87% | signoff-top-12 (0956cb5) |
+| IR drop, both levels | 3% at 1.25 times the workload | `VDD_SW` 2.27%, `VSS` 2.09%, `VDD` 1.09% | ir-sum on signoff-slice-9 and signoff-top-12 (0956cb5) |
+| detailed routing | no marker | none at either level | signoff-slice-9 and signoff-top-12 (0956cb5) |
+| LVS | clean | slice clean; top clean with the slices traced to their pins | signoff-slice-9 and signoff-top-12 (0956cb5) |
+| DRC | clean | slice passes on 58 of 289 windows; top passes on 259 of 1,295 windows | signoff-slice-9 and signoff-top-12 (0956cb5) |
+| acceptance | power cycle and BIST on the final netlists | power cycle passes (4,509 cycles) and its 5 bad netlists are caught; BIST passes and catches both stuck bits | slice-final-3 and top-route-14 (0956cb5) |
+| sign-off | SIGNOFF PASS | slice SIGNOFF PASS (28 passed); top SIGNOFF FAIL (24 passed; open slack and electrical) | signoff-slice-9 and signoff-top-12 (0956cb5) |
 
 The runs are recorded in `runs/` and indexed in `runs/index.rst`; the
 sign-off figures are in `runs/signoff.csv`. Timing figures use the SRAMs'

@@ -10,10 +10,10 @@ registers are specified in the Periyar-SAR interface document, and the
 floorplan, clocking, sizes and budgets are derived in the Periyar-SAR
 implementation plan.
 
-The slice is signed off by sign-off run signoff-slice-8 on run slice-final-2
-(commit 1e54d64), which gave SIGNOFF PASS with 28 checks passed. The top is
-not signed off. Its latest full sign-off run, signoff-top-11 on run
-top-route-11 (commit 2dc2a06), ended SIGNOFF FAIL with 25 checks passed, and
+The slice is signed off by sign-off run signoff-slice-9 on run
+slice-final-3, which gave SIGNOFF PASS with 28 checks passed. The top is
+not signed off. Its latest full sign-off run, signoff-top-12 on run
+top-route-14 (commit 0956cb5), ended SIGNOFF FAIL with 24 checks passed, and
 its misses are listed under Open items. Every figure below names the run it
 comes from.
 
@@ -72,9 +72,8 @@ the port delays from the mean clock arrival at the port registers. Chip
 tools do not have that procedure, so they must take the port timing from the
 models or set the budgets under Port budgets against their own latency.
 
-The views were last written from the databases of runs slice-route-5 and
-top-route-5 (commit 277fa8e, record "Hand-off views, power intent and IR
-sum"). No hand-off has been written from run slice-final-2 or top-route-11.
+The views were last written from the databases of runs slice-final-3 and
+top-route-14 (commit 0956cb5), in 69 s.
 
 Outline and pins
 ----------------
@@ -231,8 +230,8 @@ of both levels: supply nets and pins, domain members, the supply of every
 cell, the clamp value of the RTL's clamp module, the absence of retention,
 that no register, SRAM or port follows a slice output while the enable is
 asserted, and that every clamp passes its output with ``test_mode`` at 1.
-It last ran on the databases of runs slice-route-5 and top-route-5, with no
-failure, and has not run on slice-final-2 or top-route-11. It does not
+It last ran on the databases of runs slice-final-3 and top-route-14
+(commit 0956cb5), with no failure. It does not
 judge the order of the clamp release and the slice reset, which the
 acceptance power cycle covers.
 
@@ -327,25 +326,24 @@ check shifts a pattern through every chain of the final netlists. It passed
 on the slice's four chains of run slice-route-5 and on all 18 chains of the
 top of run top-route-5, read with the slices. The top's chains first passed
 on the scratch top top-n, once the isolation cells took the ``test_mode``
-term. The check has not run on slice-final-2 or top-route-11.
+term. The UPF check passed on slice-final-3 and top-route-14 (commit
+0956cb5).
 
 ==========  =========================  ============  ==============
 Chains      Registers                  Clock pin     Flops a chain
 ==========  =========================  ============  ==============
 0 to 15     Slice s holds 4s to 4s+3   ``clk``       3,016
-16          The top's ``clk`` flops    ``clk``       3,899
+16          The top's ``clk`` flops    ``clk``       4,097
 17          The top's ``axi_clk``      ``axi_clk``   171
             flops
 ==========  =========================  ============  ==============
 
-The lengths are those that the flush of the scratch top top-n reported, on
-the slice of run slice-route-5. Since run top-route-9 synthesis keeps the
-four tile ports' output registers apart, which adds 198 ``clk`` flops to the
-top, so chain 16 of run top-route-11 is longer. Its length was not recorded,
-and the top's chain file gives it. Every scan flop (``SDFH``) has only an
-inverted output, so a chain of odd length delivers its pattern inverted. The
-slice chains are even and chain 17 is odd. A load takes as many shift cycles
-as chain 16 holds flops, 39.0 us at 10 ns for 3,899.
+The lengths are those that the scan flush reported on runs slice-final-3
+and top-route-14 (commit 0956cb5), where it passed on every chain. Every
+scan flop (``SDFH``) has only an inverted output, so a chain of odd length
+delivers its pattern inverted. The slice chains are even, chain 16 is odd
+and chain 17 is odd. A load takes as many shift cycles as chain 16 holds
+flops, 41.0 us at 10 ns for 4,097.
 
 ============================  ==============================================================
 Input                         In shift
@@ -382,12 +380,10 @@ Ports                                                    Clock          Max dela
 Every input and output in ``shift``                      ``scan_clk``   4,000
 =======================================================  =============  =================
 
-Run top-route-11 met these budgets in sign-off run signoff-top-11, with
-setup +41.6 ps at SS and hold +4.3 ps at FF. Its clocks check, which holds
-the port registers within 58.8 ps of their mean at SS, passed. Run
-top-route-12, built with the port-buffer fix of commit 672f5fd, missed setup
-by 98.0 ps on ``tile_out_last[3]`` and was not judged by sign-off (Open
-items).
+Run top-route-14 met the setup budgets in sign-off run signoff-top-12,
+with +27.1 ps at SS, and missed hold at FF by 24.0 ps inside the top (Open
+items). Its clocks check, which holds the port registers within 58.8 ps of
+their mean at SS, passed with 35.1 ps on ``clk``.
 
 SRAM models
 -----------
@@ -413,46 +409,30 @@ of the same names and pins, or redo the views.
 Open items
 ----------
 
-The first four rows hold the entries of ``signoff/pending``. The top's
-misses come from its latest full sign-off run and from run top-route-12,
-which the flow of commit 672f5fd built and sign-off has not judged. The ECO
-at the top now splits long wires with repeaters (commit e3ca475), which has
-not been run.
+The rows below are the entries of ``signoff/pending`` and the open items of
+the README, from sign-off run signoff-top-12 on run top-route-14 (commit
+0956cb5) and the own checks on slice-final-3 and top-route-14. The own
+checks other than flat timing, the acceptance power cycle and BIST, the UPF
+check, the IR sum and ``make handoff`` passed on these databases.
 
 ==============================  ==============================================================  ==========================
 Item                            Figure                                                          Run
 ==============================  ==============================================================  ==========================
-Top structure, equiv and rtl    Structure, equiv and rtl fail on 16 loops and 16 fighting       signoff-top-11 on
-                                drivers on ``scan_out[15:0]`` in the final netlist. The held    top-route-11 (2dc2a06)
-                                outputs' port buffers had left each port's name on its
-                                driver's net. Fixed in the place stage at commit 672f5fd,
-                                where each port stands alone on its net in the placed top of
-                                top-route-12, not yet judged by sign-off
-Top electrical                  3 pins over the 320 ps limit at every corner, worst             signoff-top-11 on
-                                ``wire5795/A`` 416.2 ps at SS, inputs of long single-load nets  top-route-11 (2dc2a06),
-                                whose strong drivers the far-load buffering replaced by a       top-route-12 (672f5fd)
-                                ``BUFx4f``. Run top-route-12 has 6 pins over at SS, worst
-                                ``output4536/A`` 611.7 ps, not judged
-Top slack                       -98.0 ps at SS on ``tile_out_last[3]``, whose output buffer     top-route-12 (672f5fd)
-                                sees 611.7 ps of slew behind a long wire that the ECO left
-                                unbuffered. Hold +4.0 ps at FF. Run top-route-11 passed with
-                                +41.6 ps and +4.3 ps
-Flat timing                     Fails on each level's own misses. Setup -648.8 ps at SS in      own checks on
-                                ``func`` (``nic_tx_data[97]``), hold -8.5 ps at SS and -1.9 ps  slice-route-5 and
-                                at FF in ``func``, -4.3 ps at FF in ``slices_off``, and in      top-route-5 (42c6ea8)
-                                ``shift`` -21.0 ps at SS and -17.8 ps at FF, the worst a
-                                removal check from ``axi_rst_n`` into
-                                ``u_axi_reset_sync.first_stage_reg``. Not run again on the
-                                later databases
-Top scan chain balance          Chain 16 holds 3,899 flops and chain 17 171, against 3,016 in   top-n (scratch),
-                                a slice chain, so the top sets the shift length. The            slice-route-5
+Top slack                       Hold -24.0 ps at FF and -11.6 ps at TT on 38 endpoints from     signoff-top-12 on
+                                ``clk`` registers into ``u_axi_regs`` (``axi_clk``), removal    top-route-14 (0956cb5)
+                                -14.0 ps at FF in ``shift`` on ``axi_rst_n``. The branch
+                                buffer ``clkbuf_3_5_0_axi_clk`` came out 25.1 ps slower at FF
+                                after the ECO's route, cause not traced. Setup +27.1 ps at SS
+Top electrical                  2 pins over the 320 ps slew limit at SS, worst                  signoff-top-12 on
+                                ``place2572/A`` 361.0 ps, inputs of buffers at the spine's      top-route-14 (0956cb5)
+                                centre driven 142 to 154 um from up the spine
+Flat timing                     Setup passes in every mode at SS and FF. Hold fails at FF       own checks on
+                                (-24.0 ps, the top's misses above) and in ``shift`` at SS       slice-final-3 and
+                                (-3.5 ps, ``axi_rst_n`` removal). No path across a slice pin    top-route-14 (0956cb5)
+                                misses
+Top scan chain balance          Chain 16 holds 4,097 flops and chain 17 171, against 3,016 in   top-route-14 (0956cb5)
+                                a slice chain, so the top sets the shift length. The
                                 specification keeps ``clk`` and ``axi_clk`` flops on separate
                                 chains and gives the top two, so the lengths stand as built
                                 (record "Top scan chain lengths")
-Checks on the latest databases  The acceptance power cycle and BIST, the scan flush, the plan   slice-route-5 and
-                                targets, the four-state reset check, the UPF check, the IR sum  top-route-5 (42c6ea8)
-                                and the hand-off last ran on slice-route-5 and top-route-5,
-                                and not on slice-final-2 or top-route-11
-Top tree stage                  A make run and a run by hand of the top's tree stage did not    not recorded
-                                give the same tree, cause not traced
 ==============================  ==============================================================  ==========================

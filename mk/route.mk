@@ -15,10 +15,10 @@ ECO_ROUTE_ITERATIONS := 64
 ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_UM=20 ECO_FAR_LOAD_UM=10
 # At the top, far loads are also buffered on nets within 10% of the slew
 # limit: routed beside the ECO's new wires, such nets came out up to 9.3 ps
-# over it (run top-route-10). Their wires there get a repeater every 60 um
-# at most: one BUFx4f drove 90 to 180 um to up to 416.2 ps (run
-# top-route-11), and a strong driver left alone drove tile_out_last[3]'s
-# output buffer at 611.7 ps (run top-route-12).
+# over it (run top-route-10). Routed wires already over the limit first get
+# a repeater every 60 um at most: one BUFx4f drove 90 to 180 um to up to
+# 416.2 ps (run top-route-11), and a 190 um wire across a slice drove
+# tile_out_last[3]'s output buffer at 611.7 ps (run top-route-12).
 slice_eco_env :=
 top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60
 PLATFORM := $(FLOW_HOME)/platforms/asap7

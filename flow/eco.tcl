@@ -15,7 +15,26 @@ source $::env(FLOW_DIR)/extraction.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/eco_moves.tcl
 
-read_db $out_dir/8_route.odb
+# A level can ask for more than one round (ECO_ROUNDS). A later round starts
+# from the routed result of the one before it and repairs on those wires:
+# the first round's hold repair sees the clock on the wires of the detailed
+# route, and its own route can move them (run top-route-14: the capture
+# clock of the axi_clk registers of u_axi_regs came out 27 ps later at FF
+# than the repair had seen, and 38 hold endpoints missed by up to 24.0 ps).
+# Only the last round writes 9_eco.odb; the files of a later round carry
+# its number.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+if {$round < 1 || $round > $rounds} {
+  error "ECO round $round of $rounds"
+}
+set tag [expr {$round == 1 ? "" : "_$round"}]
+set ::eco_buffer_prefix [expr {$round == 1 ? "eco_far" : "eco${round}_far"}]
+set eco_input [expr {$round == 1 ? "8_route.odb" : "eco_round_[expr {$round - 1}].odb"}]
+set eco_output [expr {$round == $rounds ? "9_eco.odb" : "eco_round_$round.odb"}]
+puts "ECO round $round of $rounds: $eco_input to $eco_output"
+
+read_db $out_dir/$eco_input
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-M5
@@ -89,10 +108,16 @@ foreach inst [$block getInsts] {
 }
 
 set report $out_dir/reports/eco_timing.txt
-file delete $report $out_dir/logs/eco_extract.log
-extract_in_session $out_dir/8_route.odb $out_dir/eco_routed.spef
+if {$round == 1} {
+  file delete $report $out_dir/logs/eco_extract.log
+} else {
+  set out [open $report a]
+  puts $out "\nround $round, from $eco_input"
+  close $out
+}
+extract_in_session $out_dir/$eco_input $out_dir/eco_routed$tag.spef
 global_route -start_incremental
-routed_timing $out_dir/eco_routed.spef
+routed_timing $out_dir/eco_routed$tag.spef
 eco_report $report "before the ECO, on the routed wires:"
 
 # Moves a delay chain's length by whole buffers at its head, where the
@@ -154,8 +179,9 @@ proc trim_chain_head {label offset} {
 # here by whole buffers on the routed arrivals, and axi_clk follows clk by
 # the same amount. The trimmed chain nets lose their wires, the level is
 # extracted once more without them, and they get placement estimates.
-set spef $out_dir/eco_routed.spef
-if {[info exists ::env(SLICE_CLOCK_SS)]} {
+# A later round leaves the chains as the first one trimmed them.
+set spef $out_dir/eco_routed$tag.spef
+if {[info exists ::env(SLICE_CLOCK_SS)] && $round == 1} {
   set gates [block_gates $::env(BLACKBOXES)]
   set slice_late [expr {[gate_arrival $gates arrival_max_rise] + [slice_arrival $::env(SLICE_CLOCK_SS) late]}]
   set boundary [boundary_clock_pins $::env(BLACKBOXES)]
@@ -218,12 +244,12 @@ if {[llength $relocated]} {
       }
     }
   }
-  set file [open $out_dir/eco_moved_nets.txt w]
+  set file [open $out_dir/eco_moved_nets$tag.txt w]
   puts $file [join [lsort -unique $names] "\n"]
   close $file
-  exec python3 scripts/spef_drop_nets.py $spef $out_dir/eco_moved_nets.txt \
-    $out_dir/eco_moved.spef >@ stdout 2>@ stderr
-  set spef $out_dir/eco_moved.spef
+  exec python3 scripts/spef_drop_nets.py $spef $out_dir/eco_moved_nets$tag.txt \
+    $out_dir/eco_moved$tag.spef >@ stdout 2>@ stderr
+  set spef $out_dir/eco_moved$tag.spef
 }
 set out [open $report a]
 puts $out "gates moved toward the loads of their long wires: [llength $relocated]"
@@ -355,7 +381,7 @@ if {[dict size $reroute] > $::env(ECO_NET_LIMIT)} {
   error "the repair touched [dict size $reroute] nets, more than the ECO's limit of $::env(ECO_NET_LIMIT)"
 }
 global_route -end_incremental {*}$congestion_args \
-  -congestion_report_file $out_dir/reports/eco_congestion.rpt
+  -congestion_report_file $out_dir/reports/eco_congestion$tag.rpt
 
 # fill, then the detailed route over the kept wires
 source $::env(FLOW_DIR)/fill.tcl
@@ -366,12 +392,12 @@ source $::env(FLOW_DIR)/fill.tcl
 # up to three times. The pins are read from this stage's log, the only place
 # that names them.
 proc route_with_retries {} {
-  global out_dir block
+  global out_dir block tag
   set log_file $out_dir/logs/eco.log
   for {set attempt 1} {1} {incr attempt} {
     flush stdout
     set log_start [expr {[file exists $log_file] ? [file size $log_file] : -1}]
-    if {![catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    if {![catch {detailed_route -output_drc $out_dir/reports/eco_drc$tag.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
         -drc_report_iter_step 10 -verbose 1} route_error]} {
       return
     }
@@ -415,11 +441,11 @@ route_with_retries
 # spine (42 on the make-built top, 110 on trial top-h), on nets that it routed
 # again on their first guides. Those nets get new guides from an incremental
 # global route over the finished wiring, lose their wires and are routed
-# again, for up to two rounds. A round that leaves as many markers as it
-# met ends them (on run top-route-8 the first round left 56 of 56).
+# again, for up to two passes. A pass that leaves as many markers as it
+# met ends them (on run top-route-8 the first pass left 56 of 56).
 set markers_before -1
-for {set round 1} {$round <= 2} {incr round} {
-  set file [open $out_dir/reports/eco_drc.rpt]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set file [open $out_dir/reports/eco_drc$tag.rpt]
   set text [read $file]
   close $file
   set names {}
@@ -441,8 +467,8 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   set markers_before $markers
-  puts "route again, round $round: [llength $nets] nets with $markers markers"
-  file copy -force $out_dir/reports/eco_drc.rpt $out_dir/reports/eco_drc_before_round_$round.rpt
+  puts "route again, pass $pass: [llength $nets] nets with $markers markers"
+  file copy -force $out_dir/reports/eco_drc$tag.rpt $out_dir/reports/eco_drc${tag}_before_round_$pass.rpt
   global_route -start_incremental
   foreach net $nets {
     # reconnecting the driver marks the net for the incremental global route
@@ -478,7 +504,7 @@ puts "nets without wires: $unrouted"
 if {$unrouted > 0} {
   error "$unrouted nets are not routed"
 }
-write_db $out_dir/9_eco.odb
+write_db $out_dir/$eco_output
 
 # timing on the new wires
 # The database is written before this extraction, which rewrites the wires.
@@ -489,3 +515,9 @@ foreach corner {ss ff} {
 set_case_analysis 0 [get_ports scan_en]
 eco_report $report "after the ECO, on its own wires:"
 puts [exec cat $report]
+
+# the next round, in a session of its own
+if {$round < $rounds} {
+  set ::env(ECO_ROUND) [expr {$round + 1}]
+  exec openroad -no_init -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco.tcl >@ stdout 2>@ stderr
+}

@@ -20,6 +20,9 @@ proc drive_strength {master} {
 
 proc buffer_far_loads {buffer_cell far_um {margin 0} {repeater_um 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # The names of the new cells and nets start with ::eco_buffer_prefix, so
+  # that each ECO round's cells can be told by name.
+  set prefix [expr {[info exists ::eco_buffer_prefix] ? $::eco_buffer_prefix : "eco_far"}]
   set nets {}
   if {$margin > 0} {
     with_output_to_variable worst { report_check_types -max_slew }
@@ -117,7 +120,7 @@ proc buffer_far_loads {buffer_cell far_um {margin 0} {repeater_um 0}} {
       incr added
       insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $targets 0]] -load_pins $targets \
         -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-        -buffer_name eco_far_$added -net_name eco_far_net_$added
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
       set new_driver [[[sta::sta_to_db_pin [lindex $targets 0]] getNet] getFirstOutput]
       if {$new_driver eq "NULL" || [[$new_driver getInst] getMaster] ne [[ord::get_db] findMaster $buffer_cell]} {
         error "no new $buffer_cell drives the far loads of $name"

@@ -18,9 +18,12 @@ ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_
 # over it (run top-route-10). Routed wires already over the limit first get
 # a repeater every 60 um at most: one BUFx4f drove 90 to 180 um to up to
 # 416.2 ps (run top-route-11), and a 190 um wire across a slice drove
-# tile_out_last[3]'s output buffer at 611.7 ps (run top-route-12).
+# tile_out_last[3]'s output buffer at 611.7 ps (run top-route-12). The top
+# runs a second round on the first one's routed wires (flow/eco.tcl): after
+# one round, 38 hold endpoints at FF and 2 slew pins missed on wires that
+# the round's own route had made (run top-route-14).
 slice_eco_env :=
-top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60
+top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_ROUNDS=2
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 slice_views :=

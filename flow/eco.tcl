@@ -10,6 +10,11 @@
 # repair that reaches its targets with few cells, every unchanged cell locked
 # while legalizing, and no change to any other net's wires or guides.
 source $::env(FLOW_DIR)/corners.tcl
+# The ECO repairs hold on the routed wires, from which the clocks' arrivals
+# are read, so the cross-clock margin that the earlier stages add for their
+# estimated wires (CROSS_HOLD_UNCERTAINTY) is left out. Sourced before any
+# clock existed, it had set nothing in the ECO of runs up to top-route-15.
+unset -nocomplain ::env(CROSS_HOLD_UNCERTAINTY)
 source $::env(FLOW_DIR)/hold_margins.tcl
 source $::env(FLOW_DIR)/extraction.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
@@ -32,7 +37,18 @@ set tag [expr {$round == 1 ? "" : "_$round"}]
 set ::eco_buffer_prefix [expr {$round == 1 ? "eco_far" : "eco${round}_far"}]
 set eco_input [expr {$round == 1 ? "8_route.odb" : "eco_round_[expr {$round - 1}].odb"}]
 set eco_output [expr {$round == $rounds ? "9_eco.odb" : "eco_round_$round.odb"}]
-puts "ECO round $round of $rounds: $eco_input to $eco_output"
+# The last of several rounds can repair under another mode's constraints
+# (ECO_LAST_ROUND_SDC). At the top, the shift mode times every input from
+# the mean arrival of all registers, about 68 ps ahead of the axi_clk
+# registers at FF, and the func mode's repair does not see it: after two
+# rounds, 7 hold endpoints from s_axi_awaddr and 2 removal checks from the
+# resets missed by up to 15.9 ps there (run top-route-15). Their setup in
+# func has about 1 ns to spare.
+set mode_round [expr {$round == $rounds && $round > 1 && [info exists ::env(ECO_LAST_ROUND_SDC)]}]
+if {$mode_round} {
+  set ::env(SDC) $::env(ECO_LAST_ROUND_SDC)
+}
+puts "ECO round $round of $rounds: $eco_input to $eco_output, constraints $::env(SDC)"
 
 read_db $out_dir/$eco_input
 source $platform_dir/setRC.tcl
@@ -512,7 +528,11 @@ extract_routed $out_dir/eco_after.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/eco_after.spef
 }
-set_case_analysis 0 [get_ports scan_en]
+# A round under another mode's constraints reports with scan_en free, as
+# its repair saw it.
+if {!$mode_round} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 eco_report $report "after the ECO, on its own wires:"
 puts [exec cat $report]
 

@@ -19,11 +19,15 @@ ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_
 # a repeater every 60 um at most: one BUFx4f drove 90 to 180 um to up to
 # 416.2 ps (run top-route-11), and a 190 um wire across a slice drove
 # tile_out_last[3]'s output buffer at 611.7 ps (run top-route-12). The top
-# runs a second round on the first one's routed wires (flow/eco.tcl): after
-# one round, 38 hold endpoints at FF and 2 slew pins missed on wires that
-# the round's own route had made (run top-route-14).
+# runs three rounds, each on the routed wires of the one before it
+# (flow/eco.tcl): the route of a round moves wires that it was not asked to
+# (52 of the 313 clock nets in the first round of run top-route-15), so one
+# round left 38 hold endpoints at FF and 2 slew pins (run top-route-14), and
+# two left one slew pin and, in the shift mode only, 7 hold endpoints and 2
+# removal checks (run top-route-15). The third round repairs under the
+# shift mode's constraints.
 slice_eco_env :=
-top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_ROUNDS=2
+top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_ROUNDS=3 ECO_LAST_ROUND_SDC=constraints/periyar_top/shift.sdc
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 slice_views :=

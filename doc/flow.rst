@@ -400,8 +400,24 @@ the kept wiring, to ``ECO_ROUTE_ITERATIONS`` (64). A route that stops with
 DRT-1231 (a pin without an access point) starts again, up to three times,
 with the wires of that pin's cell removed. The nets that the route leaves
 with markers get new guides from an incremental global route over the
-finished wiring and are routed again, for up to two rounds (on trial
+finished wiring and are routed again, for up to two passes (on trial
 top-h, 110 markers to 1). The stage stops before routing if
 the repair touched more than ``ECO_NET_LIMIT`` (3,000) nets, since routes of
 1,000 to 2,800 changed nets never converged in the earlier trials (run
 record of the slice ECO).
+
+A level can run the stage in rounds (``ECO_ROUNDS``): each later round
+reads the routed result of the one before it (``eco_round_N.odb``),
+extracts it and repairs on those wires in a session of its own, leaving the
+delay chains as the first round trimmed them; only the last round writes
+``9_eco.odb``. The detailed router moves wires that the ECO did not ask it
+to route: in the first round of run top-route-15 it routed 50 clock nets
+again whose pins had not changed, and the capture clock of the ``axi_clk``
+registers came out up to 27 ps later at FF than the round's hold repair had
+seen (run record ``top-eco-rounds.rst``). The top runs three rounds; the
+last repairs under the shift mode's constraints (``ECO_LAST_ROUND_SDC``),
+since the shift mode times every input from the mean clock arrival of all
+registers, about 68 ps ahead of the ``axi_clk`` registers at FF, and the
+func mode's repair does not see those paths. The slice runs one round. The
+cross-clock hold margin of the earlier stages (``CROSS_HOLD_UNCERTAINTY``)
+is left out of the ECO, which times the clocks on their routed wires.

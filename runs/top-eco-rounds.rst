@@ -1,0 +1,108 @@
+Top ECO in rounds (runs top-route-15 and top-route-16)
+======================================================
+
+Class 6 of the closure (hold at FF) and class 5 (electrical) at the top,
+after run top-route-14. Both levels were rebuilt by ``make`` from an empty
+build folder for these runs (the machine's build cache was empty).
+
+Where top-route-14 stood
+------------------------
+
+One ECO round on the routed top (commit 0956cb5) left hold at FF at
+-24.0 ps on 38 endpoints, all ``axi_clk`` registers of ``u_axi_regs`` fed
+from ``clk`` registers, removal at FF in the shift mode at -14.0 ps from
+``axi_rst_n``, and two slew pins (``place2572/A`` 361.0 ps). The capture
+clock had come out 27 ps later at FF than on the wires that the round's hold
+repair saw. The slew pins' wires had been under the limit before the
+round's route.
+
+Cause, read from the databases of top-route-15
+-----------------------------------------------
+
+The clock nets of the round's trimmed database (``eco_trimmed.odb``, the
+state its repair timed) were compared with those of its routed result
+(``eco_round_1.odb``), wire by wire (opcode and data of each net's wire,
+and each net's pin list), with a short odb script run by hand:
+
+=====================================  ==========================
+Comparison                             Clock nets whose wire
+                                       changed, of 313
+=====================================  ==========================
+first round: trimmed to routed         52 (2 of them the trimmed
+                                       delay-chain nets); pins of
+                                       none changed
+second round: its input to its result  1
+=====================================  ==========================
+
+The ECO removes the wires of the nets whose pins changed or whose cells
+moved, and no others, and every clock net was held from the repair; yet
+the detailed router, repairing its markers beside the new cells, routed
+50 clock nets again whose pins had not changed, among them
+``clknet_0_axi_clk`` (the root net of the ``axi_clk`` tree below its delay
+chain, 68.6 to 69.6 um of wire by odb's length, 442 to 917 wire entries) and the branch nets below it.
+A repair can see only the wires that exist when it runs, so a round's own
+route can move the clock under the hold repair that it made. The same holds
+for the slew of nets routed beside new wires (coupling).
+
+Fix
+---
+
+``flow/eco.tcl`` runs in rounds (``ECO_ROUNDS``); each later round starts
+from the routed result of the one before it, extracts it, and repairs on
+those wires, in a session of its own. A later round leaves the delay chains
+as the first round trimmed them. The slice keeps one round: its ECO
+database came out equal byte for byte to that of slice-final-2 and
+slice-final-3 (sha 0ab38832…) with the changed script (run slice-final-4).
+
+Two rounds (run top-route-15, commit 8f11f50, ``make``):
+
+==================================  ===============  ===============
+Figure                              after round 1    after round 2
+==================================  ===============  ===============
+cells new or changed                506              96
+nets routed again                   841              185
+repeaters / far-load buffers        310 / 76         18 / 20
+setup (worst of SS and FF)          -23.7 ps         +19.1 ps
+hold (worst of SS and FF)           -21.8 ps         +5.0 ps
+worst slew pin                      385.6 ps         339.7 ps
+                                    (place3760/A)    (place3638/A)
+==================================  ===============  ===============
+
+The final reports of top-route-15 read setup +19.2 ps at SS and hold +4.7 ps
+at FF and +11.2 ps at TT. ``signoff run --only slack,electrical,clocks,
+routing`` on it (run signoff-top-13) passed routing and clocks; func and
+slices_off passed slack at every corner; open were one slew pin
+(``place3638/A``, 339.7 ps at SS, the input of a ``BUFx3`` 186 um up the
+spine from the ``BUFx16f`` input buffer of a south tile pin, 38 fF of wire)
+and, in the shift mode only, hold on 7 endpoints from ``s_axi_awaddr`` into
+``u_axi_regs.awaddr_q`` (-15.9 ps at FF) and removal on the reset
+synchronizers from ``rst_n`` and ``axi_rst_n`` (-10.0 ps at FF, -6.9 ps at
+TT).
+
+The shift mode times every input from the mean clock arrival of all the
+registers (291.2 ps at FF), and the ``axi_clk`` registers stand about 68 ps
+after it (``u_core_axi_reset_sync.second_stage_reg`` at 358.9 ps); the func
+mode times the AXI inputs from the ``axi_clk`` registers' own mean, and
+false-paths the resets' hold, so the func mode's repair never sees these
+paths. Their func setup has about 1 ns to spare (1,006.9 to 1,115.4 ps on
+the five ``s_axi_awaddr`` paths, 1,013.7 ps from ``rst_n``).
+
+The last round therefore repairs under the shift mode's constraints
+(``ECO_LAST_ROUND_SDC``), with ``scan_en`` free as in every repair.
+Tried by hand on top-route-15's database as a third round (trial
+top-eco-r3, commit 83add0b, in a folder of its own): 2 repeaters and 2
+far-load buffers, 21 cells, 40 nets routed again; on its extracted wires,
+timed by hand in func and shift at SS and FF, setup passed, hold +5.1 ps at
+FF in both modes, and no slew pin over the limit (worst 318.7 ps,
+``output4262/A``).
+
+The ECO also sourced the cross-clock hold margin (``CROSS_HOLD_UNCERTAINTY``,
+23 ps from ``axi_clk`` into ``clk``) before any clock existed, so it had set
+nothing in any ECO run (the log's STA-0351 warnings). The ECO now leaves it
+out on purpose: it repairs on the routed wires, for whose estimate error the
+margin was made.
+
+Three rounds (run top-route-16)
+-------------------------------
+
+Figures to follow from the ``make`` run at commit 83add0b.

@@ -146,6 +146,18 @@ top-route-13           cd2c7c6      top         ECO,       -94.8       -0.09   +
                                                 extracted                                  markers
 top-route-14           0956cb5      top         ECO,       +27.1       0       -24.0 (FF)  0 markers;    top-route-9.rst
                                                 extracted                                  2 slew pins
+slice-final-4          8f11f50      slice       ECO,       +6.26       0       +4.95       same          top-eco-rounds.rst
+                                                extracted                      (FF)        9_eco.odb
+                                                                                           as final-2
+top-route-15           8f11f50      top         ECO, two   +19.2       0       +4.7 (FF);  1 slew pin;   top-eco-rounds.rst
+                                                rounds                         shift       0 markers
+                                                                               -15.9 (FF)
+top-eco-r3             83add0b      top         third      +19.2       0       +5.1 (FF,   no slew pin   top-eco-rounds.rst
+                       (by hand)                ECO round                      func and    (318.7 ps)
+                                                                               shift)
+top-route-16           83add0b      top         ECO, three +19.2       0       +5.1 (FF)   no slew pin;  top-eco-rounds.rst
+                                                rounds                                     database as
+                                                                                           top-eco-r3
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:

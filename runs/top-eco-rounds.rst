@@ -105,4 +105,29 @@ margin was made.
 Three rounds (run top-route-16)
 -------------------------------
 
-Figures to follow from the ``make`` run at commit 83add0b.
+``make`` at commit 83add0b reran the slice's ECO for the changed script
+(its database equal again, sha 0ab38832…) and the top's ECO from
+top-route-15's ``8_route.odb``. Its first two rounds wrote databases equal
+byte for byte to top-route-15's (so the cross-clock margin had indeed set
+nothing), and its third round's database equals the trial's (sha
+a55adf6f…). The ECO took 2,895 s for the three rounds (8 threads).
+
+==================================  ===============  ===============
+Figure                              top-route-14     top-route-16
+==================================  ===============  ===============
+ECO rounds                          1                3
+Setup at SS (final report)          +27.1 ps         +19.2 ps
+Hold at TT / FF (final report)      -11.6 / -24.0    +11.2 / +5.1 ps
+Hold at FF in shift (sign-off)      -14.0 ps         passes
+Slew pins over 320 ps at SS         2 (361.0 ps)     0 (318.7 ps)
+Router markers                      0                0
+==================================  ===============  ===============
+
+Own checks on slice-final-4 and top-route-16 (``make own-checks``,
+commit 83add0b): all pass. Flat timing passes in func, slices_off and
+shift at SS and FF (func: setup +6.3 ps at SS, the slice's own worst path;
+hold +20.3 ps at SS and +5.0 ps at FF); skew across the slice pins 46.6 to
+50.9 ps at SS and 35.6 to 39.0 ps at FF against the plan's 100 ps; scan
+flush passes at both levels (top chains 16 and 17 hold 4,097 and 171
+flops, each slice chain 3,016); four-state reset passes on the RTL, the
+slice netlist and the netlists of both levels.

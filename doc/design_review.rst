@@ -263,7 +263,9 @@ the edge channels and the top's clock trees gained delay chains.
        gates' buffer and the top's tree now part at the gates' centre,
        after a trunk of repeaters from the clock port that both levels
        share, which takes about 150 um of wire off each side's uncommon
-       path (run top-route-10).
+       path (run top-route-10). On runs slice-final-4 and top-route-16 the
+       skew across the slice pins is 46.6 to 50.9 ps at SS and 35.6 to
+       39.0 ps at FF, and flat timing passes in every mode at SS and FF.
      - Flat timing in every mode at SS and FF, and the plan targets'
        cross-level skew.
    * - C2
@@ -309,5 +311,6 @@ the edge channels and the top's clock trees gained delay chains.
        stage's repeaters off a wire that crosses a slice (one 190 um hop
        to ``tile_out_last[3]``, -94.8 ps in run top-route-13), so the ECO
        now repeats routed wires over the slew limit along the channels
-       first (+27.1 ps at SS in run top-route-14).
+       first (+27.1 ps at SS in run top-route-14; +19.2 ps in run
+       top-route-16, signed off by signoff-top-14).
      - The top's routed timing at SS on every tile and NIC output.

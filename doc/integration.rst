@@ -10,12 +10,12 @@ registers are specified in the Periyar-SAR interface document, and the
 floorplan, clocking, sizes and budgets are derived in the Periyar-SAR
 implementation plan.
 
-The slice is signed off by sign-off run signoff-slice-9 on run
-slice-final-3, which gave SIGNOFF PASS with 28 checks passed. The top is
-not signed off. Its latest full sign-off run, signoff-top-12 on run
-top-route-14 (commit 0956cb5), ended SIGNOFF FAIL with 24 checks passed, and
-its misses are listed under Open items. Every figure below names the run it
-comes from.
+Both levels are signed off on the databases that ``make`` built at commit
+83add0b: the slice by sign-off run signoff-slice-10 on run slice-final-4
+(SIGNOFF PASS, 28 checks passed), the top by sign-off run signoff-top-14 on
+run top-route-16 (SIGNOFF PASS, 29 checks passed). Release 1.0, which rests
+on one ``make signoff`` from a clean checkout, is not yet made (Open items).
+Every figure below names the run it comes from.
 
 Views
 -----
@@ -72,8 +72,8 @@ the port delays from the mean clock arrival at the port registers. Chip
 tools do not have that procedure, so they must take the port timing from the
 models or set the budgets under Port budgets against their own latency.
 
-The views were last written from the databases of runs slice-final-3 and
-top-route-14 (commit 0956cb5), in 69 s.
+The views were last written from the databases of runs slice-final-4 and
+top-route-16 (commit 83add0b).
 
 Outline and pins
 ----------------
@@ -230,8 +230,8 @@ of both levels: supply nets and pins, domain members, the supply of every
 cell, the clamp value of the RTL's clamp module, the absence of retention,
 that no register, SRAM or port follows a slice output while the enable is
 asserted, and that every clamp passes its output with ``test_mode`` at 1.
-It last ran on the databases of runs slice-final-3 and top-route-14
-(commit 0956cb5), with no failure. It does not
+It last ran on the databases of runs slice-final-4 and top-route-16
+(commit 83add0b), with no failure. It does not
 judge the order of the clamp release and the slice reset, which the
 acceptance power cycle covers.
 
@@ -326,8 +326,8 @@ check shifts a pattern through every chain of the final netlists. It passed
 on the slice's four chains of run slice-route-5 and on all 18 chains of the
 top of run top-route-5, read with the slices. The top's chains first passed
 on the scratch top top-n, once the isolation cells took the ``test_mode``
-term. The UPF check passed on slice-final-3 and top-route-14 (commit
-0956cb5).
+term. The UPF check passed on slice-final-4 and top-route-16 (commit
+83add0b).
 
 ==========  =========================  ============  ==============
 Chains      Registers                  Clock pin     Flops a chain
@@ -338,8 +338,8 @@ Chains      Registers                  Clock pin     Flops a chain
             flops
 ==========  =========================  ============  ==============
 
-The lengths are those that the scan flush reported on runs slice-final-3
-and top-route-14 (commit 0956cb5), where it passed on every chain. Every
+The lengths are those that the scan flush reported on runs slice-final-4
+and top-route-16 (commit 83add0b), where it passed on every chain. Every
 scan flop (``SDFH``) has only an inverted output, so a chain of odd length
 delivers its pattern inverted. The slice chains are even, chain 16 is odd
 and chain 17 is odd. A load takes as many shift cycles as chain 16 holds
@@ -380,10 +380,11 @@ Ports                                                    Clock          Max dela
 Every input and output in ``shift``                      ``scan_clk``   4,000
 =======================================================  =============  =================
 
-Run top-route-14 met the setup budgets in sign-off run signoff-top-12,
-with +27.1 ps at SS, and missed hold at FF by 24.0 ps inside the top (Open
-items). Its clocks check, which holds the port registers within 58.8 ps of
-their mean at SS, passed with 35.1 ps on ``clk``.
+Run top-route-16 met the budgets in sign-off run signoff-top-14, with
++19.2 ps of setup at SS and +5.1 ps of hold at FF, in every mode. Its
+clocks check, which holds the port registers within 58.8 ps of their mean
+on ``clk`` and 117.6 ps on ``axi_clk`` at SS, passed with 30.4 ps and
+57.7 ps.
 
 SRAM models
 -----------
@@ -409,28 +410,19 @@ of the same names and pins, or redo the views.
 Open items
 ----------
 
-The rows below are the entries of ``signoff/pending`` and the open items of
-the README, from sign-off run signoff-top-12 on run top-route-14 (commit
-0956cb5) and the own checks on slice-final-3 and top-route-14. The own
-checks other than flat timing, the acceptance power cycle and BIST, the UPF
-check, the IR sum and ``make handoff`` passed on these databases.
+``signoff/pending`` is empty: both levels pass sign-off, and the own
+checks, the acceptance power cycle and BIST, the UPF check, the IR sum and
+``make handoff`` pass on runs slice-final-4 and top-route-16 (commit
+83add0b). These items stay open:
 
 ==============================  ==============================================================  ==========================
 Item                            Figure                                                          Run
 ==============================  ==============================================================  ==========================
-Top slack                       Hold -24.0 ps at FF and -11.6 ps at TT on 38 endpoints from     signoff-top-12 on
-                                ``clk`` registers into ``u_axi_regs`` (``axi_clk``), removal    top-route-14 (0956cb5)
-                                -14.0 ps at FF in ``shift`` on ``axi_rst_n``. The branch
-                                buffer ``clkbuf_3_5_0_axi_clk`` came out 25.1 ps slower at FF
-                                after the ECO's route, cause not traced. Setup +27.1 ps at SS
-Top electrical                  2 pins over the 320 ps slew limit at SS, worst                  signoff-top-12 on
-                                ``place2572/A`` 361.0 ps, inputs of buffers at the spine's      top-route-14 (0956cb5)
-                                centre driven 142 to 154 um from up the spine
-Flat timing                     Setup passes in every mode at SS and FF. Hold fails at FF       own checks on
-                                (-24.0 ps, the top's misses above) and in ``shift`` at SS       slice-final-3 and
-                                (-3.5 ps, ``axi_rst_n`` removal). No path across a slice pin    top-route-14 (0956cb5)
-                                misses
-Top scan chain balance          Chain 16 holds 4,097 flops and chain 17 171, against 3,016 in   top-route-14 (0956cb5)
+Release 1.0                     The databases above were built in one build folder that began   slice-final-4,
+                                empty, by ``make`` at three commits in turn; the one ``make``    top-route-16 (83add0b)
+                                ``signoff`` from a clean checkout at a single commit, and
+                                ``signoff run --release`` on its results, are still to run
+Top scan chain balance          Chain 16 holds 4,097 flops and chain 17 171, against 3,016 in   top-route-16 (83add0b)
                                 a slice chain, so the top sets the shift length. The
                                 specification keeps ``clk`` and ``axi_clk`` flops on separate
                                 chains and gives the top two, so the lengths stand as built

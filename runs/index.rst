@@ -123,7 +123,8 @@ slice-eco-4            1e54d64      slice       ECO,       +6.26       0       +
 top-route-7            606ae22      top         routed;    +11.7       0       +3.97       droute 0      top-hold-cells.rst
                                                 ECO                                        markers; ECO
                                                                                            42 markers,
-                                                                                           database lost
+                                                                                           database
+                                                                                           lost
 slice-final-2          1e54d64      slice       ECO,       +6.26       0       +4.95       0 markers     slice-eco.rst
                                                 extracted                      (FF)
 top-route-8            1e54d64      top         ECO,       -27.4       -0.03   -12.2       droute 0;     top-hold-cells.rst
@@ -155,9 +156,9 @@ top-route-15           8f11f50      top         ECO, two   +19.2       0       +
 top-eco-r3             83add0b      top         third      +19.2       0       +5.1 (FF,   no slew pin   top-eco-rounds.rst
                        (by hand)                ECO round                      func and    (318.7 ps)
                                                                                shift)
-top-route-16           83add0b      top         ECO, three +19.2       0       +5.1 (FF)   no slew pin;  top-eco-rounds.rst
-                                                rounds                                     database as
-                                                                                           top-eco-r3
+top-route-16           83add0b      top         ECO,       +19.2       0       +5.1 (FF)   no slew pin;  top-eco-rounds.rst
+                                                three                                      database as
+                                                rounds                                     top-eco-r3
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -201,9 +202,10 @@ signoff-slice-7        606ae22      slice       OPEN, 26 passed, with --record (
                                                 slack (-3.2 ps, 1 endpoint), electrical (4 slew pins, one
                                                 net)
 signoff-slice-8        1825f5b      slice       SIGNOFF PASS, 28 passed, with --record (run slice-final-2)    slice-eco.rst
-signoff-top-9          1e54d64      top         --only slack,electrical,routing,clocks on top-route-8: FAIL  top-hold-cells.rst
-                                                clocks (port skew 79.3 ps); open slack (-27.4 ps setup,
-                                                -12.2 ps hold), electrical (2 slew pins); routing passes
+signoff-top-9          1e54d64      top         --only slack,electrical,routing,clocks on top-route-8:      top-hold-cells.rst
+                                                FAIL clocks (port skew 79.3 ps); open slack (-27.4 ps
+                                                setup, -12.2 ps hold), electrical (2 slew pins); routing
+                                                passes
 signoff-top-10         16442dd      top         --only slack,electrical,routing,clocks on top-route-10:     top-route-9.rst
                                                 routing, slack and clocks pass; electrical open (3 slew
                                                 pins, 329.3 ps)
@@ -219,4 +221,14 @@ signoff-top-12         0956cb5      top         FAIL, 24 passed, with --record (
                                                 structure, equiv, rtl fail only on stale pending rows;
                                                 open slack (hold -24.0 ps at FF), electrical (2 slew
                                                 pins, 361.0 ps); drc, lvs, clocks, ir, gatesim pass
+signoff-slice-10       8f11f50      slice       SIGNOFF PASS, 28 passed, with --record (run slice-final-4,  top-eco-rounds.rst
+                                                built by make from an empty build folder)
+signoff-top-13         8f11f50      top         --only slack,electrical,clocks,routing on top-route-15:     top-eco-rounds.rst
+                                                routing and clocks pass; open slack (shift only: hold
+                                                -15.9 ps, removal -10.0 ps at FF), electrical (1 slew
+                                                pin, 339.7 ps)
+signoff-top-14         f0f5118      top         SIGNOFF PASS, 29 passed, with --record (run top-route-16,   top-eco-rounds.rst
+                                                commit 83add0b; f0f5118 removed the stale pending rows
+                                                of slack and electrical after a first start of the run
+                                                had failed only on them); drc on 259 of 1,295 windows
 =====================  ===========  ==========  ==========================================================  ==============

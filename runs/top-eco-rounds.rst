@@ -131,3 +131,32 @@ hold +20.3 ps at SS and +5.0 ps at FF); skew across the slice pins 46.6 to
 flush passes at both levels (top chains 16 and 17 hold 4,097 and 171
 flops, each slice chain 3,016); four-state reset passes on the RTL, the
 slice netlist and the netlists of both levels.
+
+Sign-off run signoff-top-14 on top-route-16 (``make signoff-top
+SIGNOFF_ARGS=--record``, commit f0f5118, whose flow files equal 83add0b's)
+ended **SIGNOFF PASS** with 29 checks passed, levels among them (the slice's
+signoff-slice-10 read as PASS), drc in 1,670 s on 259 of the die's 1,295
+windows, lvs, routing (0 markers), clocks (tree slew 44.9 ps at TT; port
+registers within 30.4 ps of their mean on ``clk`` and 57.7 ps on
+``axi_clk`` at SS), ir (``VDD_SW`` 1.58%, ``VSS`` 1.43%, ``VDD`` 0.87%),
+gatesim 24 of 24 and mutants. A first start of that run, at commit 83add0b,
+was stopped after its slack and electrical checks had failed only on their
+pending rows, under which nothing failed; the rows were removed and the run
+started again::
+
+    fail pending/*: nothing fails under the pending row periyar_top:electrical: remove the row
+    fail pending/*: nothing fails under the pending row periyar_top:slack: remove the row
+
+Acceptance runs on slice-final-4 and top-route-16: the power cycle passes
+(4,509 cycles in 676 s) and all 5 bad netlists are caught; the BIST passes
+clean and fails on the slice SRAM and peer-list SRAM stuck bits (400 to
+418 s a run); the UPF check has 0 failed; the IR sum reads ``VDD_SW``
+2.27%, ``VSS`` 2.09% and ``VDD`` 1.08% against 3%; ``make handoff`` wrote
+every view.
+
+Still open: the clean ``make signoff`` from an empty build folder at one
+commit that the closure asks for. The databases of these runs were built
+in one build folder that began empty, by ``make`` at commits d50692d,
+8f11f50 and 83add0b in turn; every stage whose inputs changed in between
+reran (the slice's ECO twice, both times to the same database), and the
+top's ECO ran from the same ``8_route.odb`` both times.

@@ -16,68 +16,76 @@ with its eight register-file SRAMs in two columns, merge tree in blue, run
 store SRAMs in the middle, combiner in orange, fill, decap and unnamed repair
 cells in grey. Picture from `scripts/layout_picture.py` on `6_final.odb` of
 the signed-off run slice-final-2 (commit 1e54d64), which slice-final-3
-rebuilt byte for byte. The routed top of run top-route-14 (commit 0956cb5)
-is in `runs/top_final.png`, and the placement
+and slice-final-4 rebuilt byte for byte. The routed top of run top-route-16
+(commit 83add0b) is in `runs/top_final.png`, and the placement
 pictures of the first full pass in `runs/slice_place.png` and
 `runs/top_place.png`.
 
 ## Status
 
-The design is **not signed off**; the slice is. Both levels are built by
-`make` from synthesis to GDS, each with an ECO stage on its routed database
-(`flow/eco.tcl`), and judged by `signoff run`. Figures below come from
-commit 0956cb5 (flow) and the runs named in each row; records are in
-`runs/top-route-9.rst`.
+Both levels are **signed off** on the databases that `make` built in this
+checkout's build folder: `signoff run` gives SIGNOFF PASS on the slice and
+on the top, and every own check passes. Release 1.0 is **not made**: the
+one `make signoff` from a clean checkout with an empty build folder at a
+single commit, which the release and the closure ask for, has not been run
+on the commit that signs off (see below). Both levels are built by `make`
+from synthesis to GDS, each with an ECO stage on its routed database
+(`flow/eco.tcl`). Figures below come from commit 83add0b (flow) and the
+runs named in each row; the latest records are in `runs/top-eco-rounds.rst`.
 
-- The slice, run slice-final-3 (a `make signoff` from an empty build
-  folder; its `9_eco.odb` equals slice-final-2's byte for byte), sign-off
-  run signoff-slice-9: **SIGNOFF PASS**, 28 checks passed. Setup +6.3 ps
-  at SS, hold +5.0 ps at FF, no slew or capacitance pin over its limit, 0
-  router markers.
-- The top, run top-route-14 (make, commit 0956cb5), full sign-off run
-  signoff-top-12 with `--record`: **SIGNOFF FAIL**, 24 checks passed,
-  routing, drc, lvs, clocks, ir, power, gatesim, bench, coverage and
-  mutants among them. Structure, equiv and rtl failed only on pending rows
-  under which nothing fails any more (the rows are removed). Open: slack,
-  hold -24.0 ps at FF and -11.6 ps at TT on 38 endpoints from `clk`
-  registers into `u_axi_regs` (an `axi_clk` branch buffer 25 ps slower
-  after the ECO's route, cause not traced), and electrical, 2 slew pins up
-  to 361.0 ps. Setup +27.1 ps at SS.
+- The slice, run slice-final-4 (make from an empty build folder; its
+  `9_eco.odb` equals slice-final-2's byte for byte), sign-off run
+  signoff-slice-10 with `--record`: **SIGNOFF PASS**, 28 checks passed.
+  Setup +6.3 ps at SS, hold +5.0 ps at FF, no slew or capacitance pin over
+  its limit, 0 router markers.
+- The top, run top-route-16 (make, commit 83add0b, three ECO rounds, the
+  last under the shift mode's constraints), sign-off run signoff-top-14
+  with `--record`: **SIGNOFF PASS**, 29 checks passed. Setup +19.2 ps at
+  SS, hold +5.1 ps at FF and +11.2 ps at TT, worst slew 318.7 ps against
+  320 ps, 0 router markers.
+- Own checks (`make own-checks`) on slice-final-4 and top-route-16: flat
+  timing passes in func, slices_off and shift at SS and FF, plan targets,
+  scan flush of both levels and four-state reset pass. The acceptance power
+  cycle and BIST, the UPF check, the IR sum and `make handoff` pass on the
+  same databases.
 
-Open, with the cause found where it is known: the top's slack and
-electrical rows and flat timing's hold at FF (`signoff/pending`); the
-top's scan chains (4,097 and 171 flops against 3,016 in a slice chain),
-which the specification's rules keep apart (`top-scan-balance.rst`);
-release 1.0, which waits for sign-off of both levels. The own checks other
-than flat timing, the acceptance runs, the UPF check, the IR sum and
-`make handoff` pass on slice-final-3 and top-route-14.
+How they were built: one build folder that began empty, by `make` at
+commits d50692d, 8f11f50 and 83add0b in turn, each stage rerunning when
+its inputs' content changed (the slice's ECO twice, to the same database
+each time; the top's ECO twice from the same routed database). The
+sign-off runs read the results at 83add0b's flow.
+
+Open: `signoff/pending` is empty. Still open are the clean `make signoff`
+run and release 1.0 (`doc/release.rst` is not written), and the top's scan
+chains (4,097 and 171 flops against 3,016 in a slice chain), which the
+specification's rules keep apart (`top-scan-balance.rst`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | +6.3 ps at SS after the ECO | slice-final-3, signoff-slice-9 |
-| hold, slice | met at every corner | +20.5 ps SS, +5.0 ps FF | slice-final-3 |
-| core clock, top | as above, with the slice's final view | setup +27.1 ps at SS; hold -24.0 ps at FF, -11.6 ps at TT (38 endpoints into `u_axi_regs`) | signoff-top-12, top-route-14 (0956cb5) |
-| flat timing | both levels with their parasitics, every mode, SS and FF | setup passes everywhere (+6.3 ps at SS in func); hold fails at FF (-24.0 ps, the top's own misses) and in shift at SS (-3.5 ps, `axi_rst_n` removal); no path across a slice pin misses | own checks on slice-final-3 and top-route-14 (0956cb5) |
+| core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | +6.3 ps at SS after the ECO | slice-final-4, signoff-slice-10 (8f11f50) |
+| hold, slice | met at every corner | +20.5 ps SS, +5.0 ps FF | slice-final-4 (8f11f50) |
+| core clock, top | as above, with the slice's final view | setup +19.2 ps at SS; hold +5.1 ps at FF, +11.2 ps at TT, passing in every mode | signoff-top-14, top-route-16 (83add0b) |
+| flat timing | both levels with their parasitics, every mode, SS and FF | passes in func, slices_off and shift at SS and FF (func: setup +6.3 ps at SS, hold +5.0 ps at FF) | own checks on slice-final-4 and top-route-16 (83add0b) |
 | exchange step | at most 1,800 cycles | 1,670 cycles (`FIGURE exchange_cycles`) | signoff-top-7 (42c6ea8) |
 | bench | all runs pass at both levels | slice 15 of 15, top 16 of 16; gatesim 24 of 24 on each final netlist | sign-off, ef1db6c and 9bce606 |
 | coverage | 90% of lines and branches | slice 99.25% and 99.17%, top 99.38% and 98.86% | sign-off function runs, dfd3ded |
 | mutants | 26 of 30 and 14 of 20 | slice 27 and 16, top 26 and 16; survivors listed by the runs | sign-off, ef1db6c and 9bce606 |
 | slice size | 72,000 cells (planned) | 71,638 cells at synthesis | signoff-slice-6, 02a7740 |
-| top size | 19,000 cells (planned) | 19,292 cells at synthesis (the four tile ports' output registers kept apart) | signoff-top-12 (0956cb5) |
+| top size | 19,000 cells (planned) | 19,292 cells at synthesis (the four tile ports' output registers kept apart) | signoff-top-14 (83add0b) |
 | utilization | 53% | slice 54.2% of its core, top 57.5% of the spine | plan targets on slice-route-5 and top-route-5, 42c6ea8 |
 | outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square, die 365.58 x 341.01 um | plan targets, 9bce606 |
 | M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) | plan targets on slice-route-5, 42c6ea8 |
 | SLVT share | at most 25% of cells | 0% at both levels | plan targets, 9bce606 |
-| clock trees | slew at most 60 ps at typical | slice passes; top 42.4 ps, port registers within 35.1 ps (clk) and 57.0 ps (axi_clk) of the mean at SS | signoff-slice-9 and signoff-top-12 (0956cb5) |
-| skew between the levels | 100 ps (plan) | 51.6 to 81.5 ps across the slice pins at SS, 32.9 to 54.0 ps at FF | plan targets on top-route-14 (0956cb5) |
+| clock trees | slew at most 60 ps at typical | slice passes; top 44.9 ps, port registers within 30.4 ps (clk) and 57.7 ps (axi_clk) of the mean at SS | signoff-slice-10 and signoff-top-14 (83add0b) |
+| skew between the levels | 100 ps (plan) | 46.6 to 50.9 ps across the slice pins at SS, 35.6 to 39.0 ps at FF | plan targets on top-route-16 (83add0b) |
 | IR drop, slice | 0.3% | 0.238% VDD, 0.235% VSS (heap SRAM nodes) | signoff-slice-5, 7ff1748 |
-| IR drop, top | 2.1% | VDD_SW 1.58%, VSS 1.43%, VDD 0.87% | signoff-top-12 (0956cb5) |
-| IR drop, both levels | 3% at 1.25 times the workload | `VDD_SW` 2.27%, `VSS` 2.09%, `VDD` 1.09% | ir-sum on signoff-slice-9 and signoff-top-12 (0956cb5) |
-| detailed routing | no marker | none at either level | signoff-slice-9 and signoff-top-12 (0956cb5) |
-| LVS | clean | slice clean; top clean with the slices traced to their pins | signoff-slice-9 and signoff-top-12 (0956cb5) |
-| DRC | clean | slice passes on 58 of 289 windows; top passes on 259 of 1,295 windows | signoff-slice-9 and signoff-top-12 (0956cb5) |
-| acceptance | power cycle and BIST on the final netlists | power cycle passes (4,509 cycles) and its 5 bad netlists are caught; BIST passes and catches both stuck bits | slice-final-3 and top-route-14 (0956cb5) |
-| sign-off | SIGNOFF PASS | slice SIGNOFF PASS (28 passed); top SIGNOFF FAIL (24 passed; open slack and electrical) | signoff-slice-9 and signoff-top-12 (0956cb5) |
+| IR drop, top | 2.1% | VDD_SW 1.58%, VSS 1.43%, VDD 0.87% | signoff-top-14 (83add0b) |
+| IR drop, both levels | 3% at 1.25 times the workload | `VDD_SW` 2.27%, `VSS` 2.09%, `VDD` 1.08% | ir-sum on signoff-slice-10 and signoff-top-14 (83add0b) |
+| detailed routing | no marker | none at either level | signoff-slice-10 and signoff-top-14 (83add0b) |
+| LVS | clean | slice clean; top clean with the slices traced to their pins | signoff-slice-10 and signoff-top-14 (83add0b) |
+| DRC | clean | slice passes on 58 of 289 windows; top passes on 259 of 1,295 windows | signoff-slice-10 and signoff-top-14 (83add0b) |
+| acceptance | power cycle and BIST on the final netlists | power cycle passes (4,509 cycles) and its 5 bad netlists are caught; BIST passes and catches both stuck bits | slice-final-4 and top-route-16 (83add0b) |
+| sign-off | SIGNOFF PASS | slice SIGNOFF PASS (28 passed); top SIGNOFF PASS (29 passed) | signoff-slice-10 and signoff-top-14 (83add0b) |
 
 The runs are recorded in `runs/` and indexed in `runs/index.rst`; the
 sign-off figures are in `runs/signoff.csv`. Timing figures use the SRAMs'

@@ -231,4 +231,9 @@ signoff-top-14         f0f5118      top         SIGNOFF PASS, 29 passed, with --
                                                 commit 83add0b; f0f5118 removed the stale pending rows
                                                 of slack and electrical after a first start of the run
                                                 had failed only on them); drc on 259 of 1,295 windows
+release-top-1          f258443      top         SIGNOFF PASS, 30 passed, --release with its own --out       top-eco-rounds.rst
+                                                (runs top-route-16 and slice-final-4, 83add0b); record
+                                                passes on runs/signoff.csv
+release-slice-1        ffb0d96      slice       SIGNOFF PASS, 29 passed, --release with its own --out (run  top-eco-rounds.rst
+                                                slice-final-4); a first start was killed for memory
 =====================  ===========  ==========  ==========================================================  ==============

@@ -154,8 +154,21 @@ clean and fails on the slice SRAM and peer-list SRAM stuck bits (400 to
 2.27%, ``VSS`` 2.09% and ``VDD`` 1.08% against 3%; ``make handoff`` wrote
 every view.
 
+``signoff run --release`` on the same databases, each with an ``--out``
+folder of its own: the top (run release-top-1, started at commit f258443)
+**SIGNOFF PASS** with 30 checks passed, record among them (16 items, the
+figures of ``runs/signoff.csv``), drc in 2,383 s; the slice (run
+release-slice-1, started at commit ffb0d96) **SIGNOFF PASS** with 29 checks
+passed. A first start of the slice's run was killed by the kernel for want
+of memory (exit 137) while the top's run and a CI rehearsal ran beside it,
+and was started again alone.
+
+CI rehearsal at commit f258443 on a clean clone with an empty HOME:
+7 passed, 0 failed, in about 25 minutes with both release runs beside it
+on the machine (12 to 16 minutes alone at earlier commits).
+
 Still open: the clean ``make signoff`` from an empty build folder at one
-commit that the closure asks for. The databases of these runs were built
+commit that the closure asks for, and with it release 1.0. The databases of these runs were built
 in one build folder that began empty, by ``make`` at commits d50692d,
 8f11f50 and 83add0b in turn; every stage whose inputs changed in between
 reran (the slice's ECO twice, both times to the same database), and the

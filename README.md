@@ -48,6 +48,9 @@ runs named in each row; the latest records are in `runs/top-eco-rounds.rst`.
   scan flush of both levels and four-state reset pass. The acceptance power
   cycle and BIST, the UPF check, the IR sum and `make handoff` pass on the
   same databases.
+- `signoff run --release` on the same databases passes at both levels
+  (runs release-slice-1, 29 checks passed, and release-top-1, 30 passed).
+  These are not the release runs: those follow the clean `make signoff`.
 
 How they were built: one build folder that began empty, by `make` at
 commits d50692d, 8f11f50 and 83add0b in turn, each stage rerunning when

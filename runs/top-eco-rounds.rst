@@ -172,4 +172,7 @@ commit that the closure asks for, and with it release 1.0. The databases of thes
 in one build folder that began empty, by ``make`` at commits d50692d,
 8f11f50 and 83add0b in turn; every stage whose inputs changed in between
 reran (the slice's ECO twice, both times to the same database), and the
-top's ECO ran from the same ``8_route.odb`` both times.
+top's ECO ran from the same ``8_route.odb`` both times. At commit d8ba041,
+``make`` of every stage of both levels through their final reports and GDS
+reran nothing: each stage's stamp equalled the hash of that commit's inputs
+and settings.

@@ -421,3 +421,39 @@ registers, about 68 ps ahead of the ``axi_clk`` registers at FF, and the
 func mode's repair does not see those paths. The slice runs one round. The
 cross-clock hold margin of the earlier stages (``CROSS_HOLD_UNCERTAINTY``)
 is left out of the ECO, which times the clocks on their routed wires.
+
+Known weaknesses
+----------------
+
+These were found by reading the flow and its runs, and are listed, not
+mended; none of them fails a check of release 1.0 (run record
+``release-1.0.rst``).
+
+- The top's clock tree stage does not repeat exactly: at commit 50d4e34,
+  from a placement equal byte for byte to top-route-16's, the tree stage
+  wrote a different ``6_cts.odb``, and the routed and ECO databases
+  differ with it (runs top-route-16 and top-route-17). The slice repeats
+  byte for byte from synthesis to its ECO. The cause was not traced. The
+  skew across the slice pins at SS came out 46.6 to 50.9 ps on one tree and
+  46.9 to 77.3 ps on the other, against 100 ps.
+- The shift-mode misses of the ``axi_clk`` registers are mended at shallow
+  depth, by a last ECO round under the shift mode's constraints; the
+  ``axi_clk`` registers still stand about 68 ps after the mean of all
+  registers at FF. The deeper fix is to balance the ``axi_clk`` tree.
+- The last ECO round repairs under the shift mode only, so it does not see
+  func setup; the final report and sign-off judge func afterwards.
+- ``ECO_LAST_ROUND_SDC`` is ignored when ``ECO_ROUNDS`` is 1.
+- The parent OpenROAD session keeps its database loaded while the next ECO
+  round runs as a child session (memory).
+- The flow's hold margins are sourced in the ECO but set nothing there.
+- The repeater placement of ``flow/eco_moves.tcl`` walks all instances
+  for each net; the repeater and far-load moves share one procedure; the
+  ECO's net-pin scan is written twice; the far-load step parses a report.
+- The file of router markers before a round is named by the round it
+  precedes (``eco_drc…_before_round``).
+- The stamp of the top's clock tree stage does not list
+  ``flow/periyar_top/clock_sinks.tcl``, which the stage sources, so a
+  change to that file alone does not rerun the stage.
+- The top's scan chains hold 4,097 and 171 flops against 3,016 in a slice
+  chain, since the specification keeps ``clk`` and ``axi_clk`` flops on
+  separate chains (run record ``top-scan-balance.rst``).

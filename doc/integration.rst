@@ -10,12 +10,13 @@ registers are specified in the Periyar-SAR interface document, and the
 floorplan, clocking, sizes and budgets are derived in the Periyar-SAR
 implementation plan.
 
-Both levels are signed off on the databases that ``make`` built at commit
-83add0b: the slice by sign-off run signoff-slice-10 on run slice-final-4
-(SIGNOFF PASS, 28 checks passed), the top by sign-off run signoff-top-14 on
-run top-route-16 (SIGNOFF PASS, 29 checks passed). Release 1.0, which rests
-on one ``make signoff`` from a clean checkout, is not yet made (Open items).
-Every figure below names the run it comes from.
+This guide goes with release 1.0 (the release note "Periyar-SAR release
+1.0"), built from commit 50d4e34 by one ``make signoff`` in a checkout whose
+build folder began empty: the slice is signed off by sign-off run
+signoff-slice-11 on run slice-final-5 (SIGNOFF PASS, 28 checks passed), the
+top by sign-off run signoff-top-15 on run top-route-17 (SIGNOFF PASS, 29
+checks passed), and ``signoff run --release`` passes on both. Every figure
+below names the run it comes from; figures of earlier runs are marked so.
 
 Views
 -----
@@ -72,8 +73,8 @@ the port delays from the mean clock arrival at the port registers. Chip
 tools do not have that procedure, so they must take the port timing from the
 models or set the budgets under Port budgets against their own latency.
 
-The views were last written from the databases of runs slice-final-4 and
-top-route-16 (commit 83add0b).
+The views were last written from the databases of the release runs
+slice-final-5 and top-route-17 (commit 50d4e34).
 
 Outline and pins
 ----------------
@@ -168,22 +169,21 @@ Rail        Workload, mW    At 1.25 x, mW    Current, mA   Bumps  mA per bump
 The static drop of the two levels adds along the path from a bump to a
 slice cell. ``make ir-sum`` adds the top's drop at each slice to the slice's
 own worst drop, both from the sign-off's ir check at the workload's power,
-scales the sum by 1.25 and holds it to the specification's 3%. Its latest
-run, ir-sum-3, read sign-off runs signoff-slice-6 (run slice-route-5) and
-signoff-top-7 (run top-route-5, commit 42c6ea8) and gave:
+scales the sum by 1.25 and holds it to the specification's 3%. On the
+release runs signoff-slice-11 and signoff-top-15 (commit 50d4e34) it gave:
 
 =================================  =========  ===========  ========  ========
 Rail                               Top, %     Slice, %     Sum, %    Limit, %
 =================================  =========  ===========  ========  ========
 ``VDD_SW`` to the slices' ``VDD``  1.97       0.30         2.27      3.00
-``VDD`` to the top's cells         1.08                    1.08      3.00
+``VDD`` to the top's cells         1.06                    1.06      3.00
 ``VSS`` from the slices            1.79       0.29         2.09      3.00
-``VSS`` from the top's cells       1.20                    1.20      3.00
+``VSS`` from the top's cells       0.92                    0.92      3.00
 =================================  =========  ===========  ========  ========
 
 The slice's worst node in that run was a heap SRAM. The ir checks of
-signoff-slice-8 and signoff-top-11 passed each level's own share, 0.3% in
-the slice and 2.1% at the top, but the sum has not been run on them. The
+signoff-slice-11 and signoff-top-15 passed each level's own share, 0.3% in
+the slice (0.238% on ``VDD``) and 2.1% at the top (1.58% on ``VDD_SW``). The
 sign-off feeds each net over its M9 straps, not at the bumps, and hangs
 each slice's and each SRAM's whole current on one node at its centre. The
 first makes the top's figures low, the second high.
@@ -230,8 +230,8 @@ of both levels: supply nets and pins, domain members, the supply of every
 cell, the clamp value of the RTL's clamp module, the absence of retention,
 that no register, SRAM or port follows a slice output while the enable is
 asserted, and that every clamp passes its output with ``test_mode`` at 1.
-It last ran on the databases of runs slice-final-4 and top-route-16
-(commit 83add0b), with no failure. It does not
+It last ran on the databases of the release runs slice-final-5 and
+top-route-17 (commit 50d4e34), with no failure. It does not
 judge the order of the clamp release and the slice reset, which the
 acceptance power cycle covers.
 
@@ -265,8 +265,11 @@ the slice's clock pin, which took about 60 ps off the top's insertion in run
 top-route-7, and a trunk of three ``BUFx12f`` repeaters from the clock port
 to the slice clock gates added about 60 ps in run top-route-9. The tree
 stage of run top-route-10, whose routed database run top-route-11 repaired,
-put the mean register clock at 523.3 ps at SS. The latency of the views in
-use must therefore be read from their timing models. The chip's clock tree
+put the mean register clock at 523.3 ps at SS. In the release run
+signoff-top-15 the mean clock arrival at the top's registers is 488.2 ps on
+``clk`` and 504.4 ps on ``axi_clk`` at SS, 369.5 and 389.6 ps at TT, and
+302.3 and 324.6 ps at FF. The latency of the views in use must therefore be
+read from their timing models. The chip's clock tree
 must clock the tile, NIC and AXI flops facing the block that much later than
 it delivers the edge to the block's pins, or the difference comes out of the
 port budgets.
@@ -326,8 +329,8 @@ check shifts a pattern through every chain of the final netlists. It passed
 on the slice's four chains of run slice-route-5 and on all 18 chains of the
 top of run top-route-5, read with the slices. The top's chains first passed
 on the scratch top top-n, once the isolation cells took the ``test_mode``
-term. The UPF check passed on slice-final-4 and top-route-16 (commit
-83add0b).
+term. The UPF check passed on slice-final-5 and top-route-17 (commit
+50d4e34).
 
 ==========  =========================  ============  ==============
 Chains      Registers                  Clock pin     Flops a chain
@@ -338,8 +341,9 @@ Chains      Registers                  Clock pin     Flops a chain
             flops
 ==========  =========================  ============  ==============
 
-The lengths are those that the scan flush reported on runs slice-final-4
-and top-route-16 (commit 83add0b), where it passed on every chain. Every
+The lengths are those that the scan flush reported on the release runs
+slice-final-5 and top-route-17 (commit 50d4e34), where it passed on every
+chain. Every
 scan flop (``SDFH``) has only an inverted output, so a chain of odd length
 delivers its pattern inverted. The slice chains are even, chain 16 is odd
 and chain 17 is odd. A load takes as many shift cycles as chain 16 holds
@@ -380,11 +384,11 @@ Ports                                                    Clock          Max dela
 Every input and output in ``shift``                      ``scan_clk``   4,000
 =======================================================  =============  =================
 
-Run top-route-16 met the budgets in sign-off run signoff-top-14, with
-+19.2 ps of setup at SS and +5.1 ps of hold at FF, in every mode. Its
-clocks check, which holds the port registers within 58.8 ps of their mean
-on ``clk`` and 117.6 ps on ``axi_clk`` at SS, passed with 30.4 ps and
-57.7 ps.
+The release run top-route-17 met the budgets in sign-off run
+signoff-top-15, with +9.8 ps of setup at SS and +5.0 ps of hold at FF, in
+every mode. Its clocks check, which holds the port registers within 58.8 ps
+of their mean on ``clk`` and 117.6 ps on ``axi_clk`` at SS, passed with
+32.4 ps and 56.7 ps.
 
 SRAM models
 -----------
@@ -412,19 +416,23 @@ Open items
 
 ``signoff/pending`` is empty: both levels pass sign-off, and the own
 checks, the acceptance power cycle and BIST, the UPF check, the IR sum and
-``make handoff`` pass on runs slice-final-4 and top-route-16 (commit
-83add0b). These items stay open:
+``make handoff`` pass on the release runs slice-final-5 and top-route-17
+(commit 50d4e34). These items stay open:
 
 ==============================  ==============================================================  ==========================
 Item                            Figure                                                          Run
 ==============================  ==============================================================  ==========================
-Release 1.0                     The databases above were built in one build folder that began   slice-final-4,
-                                empty, by ``make`` at three commits in turn; the one ``make``    top-route-16 (83add0b)
-                                ``signoff`` from a clean checkout at a single commit, and
-                                ``signoff run --release`` on its results, are still to run
-Top scan chain balance          Chain 16 holds 4,097 flops and chain 17 171, against 3,016 in   top-route-16 (83add0b)
+Top scan chain balance          Chain 16 holds 4,097 flops and chain 17 171, against 3,016 in   top-route-17 (50d4e34)
                                 a slice chain, so the top sets the shift length. The
                                 specification keeps ``clk`` and ``axi_clk`` flops on separate
                                 chains and gives the top two, so the lengths stand as built
                                 (record "Top scan chain lengths")
+Top clock tree repeatability    The top's tree stage gave a different database from the same    top-route-16 (83add0b),
+                                placement in two runs; skew across the slice pins at SS was     top-route-17 (50d4e34)
+                                46.6 to 50.9 ps on one and 46.9 to 77.3 ps on the other,
+                                against 100 ps. Rebuilding the top may give other figures
+                                than the release's.
+SRAM views                      Typical-only views with a 10% derate; timing, power and IR      every run
+                                through an SRAM are estimates, and the GDS holds empty SRAM
+                                cells
 ==============================  ==============================================================  ==========================

@@ -159,6 +159,15 @@ top-eco-r3             83add0b      top         third      +19.2       0       +
 top-route-16           83add0b      top         ECO,       +19.2       0       +5.1 (FF)   no slew pin;  top-eco-rounds.rst
                                                 three                                      database as
                                                 rounds                                     top-eco-r3
+slice-final-5          50d4e34      slice       ECO,       +6.26       0       +4.95       same          release-1.0.rst
+                                                extracted                      (FF)        9_eco.odb
+                                                (clean                                     as final-2
+                                                make)
+top-route-17           50d4e34      top         ECO,       +9.8        0       +5.0 (FF)   other tree;   release-1.0.rst
+                                                three                                      no slew pin
+                                                rounds                                     (317.0 ps)
+                                                (clean
+                                                make)
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -236,4 +245,15 @@ release-top-1          f258443      top         SIGNOFF PASS, 30 passed, --relea
                                                 passes on runs/signoff.csv
 release-slice-1        ffb0d96      slice       SIGNOFF PASS, 29 passed, --release with its own --out (run  top-eco-rounds.rst
                                                 slice-final-4); a first start was killed for memory
+signoff-slice-11       50d4e34      slice       SIGNOFF PASS, 28 passed, with --record, in the clean        release-1.0.rst
+                                                ``make signoff`` (run slice-final-5) that release 1.0
+                                                rests on; drc on 58 of 289 windows
+signoff-top-15         50d4e34      top         SIGNOFF PASS, 29 passed, with --record, in the same clean   release-1.0.rst
+                                                ``make signoff`` (run top-route-17); drc on 259 of 1,295
+                                                windows; own checks after it all pass
+release-slice-2        50d4e34      slice       SIGNOFF PASS, 29 passed, --release with its own --out (run  release-1.0.rst
+                                                slice-final-5); record passes 15 items
+release-top-2          cf4ced0      top         SIGNOFF PASS, 30 passed, --release with its own --out       release-1.0.rst
+                                                (runs top-route-17 and slice-final-5); record passes 16
+                                                items against the clean run's runs/signoff.csv
 =====================  ===========  ==========  ==========================================================  ==============

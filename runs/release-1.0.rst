@@ -151,6 +151,17 @@ equal byte for byte to the one before). ``make handoff`` wrote every view
 into ``build/handoff``; its ``MANIFEST`` lists 25 files and names commit
 cf4ced0 "with local changes", the uncommitted records above.
 
+CI rehearsal
+------------
+
+``.ci/run`` on a clean clone of commit 86d3804 with an empty HOME: 7
+passed, 0 failed, in 15 min 19 s (10:02:15 to 10:17:34 UTC), alone on the
+machine. A rehearsal started just before it failed two steps (``SIGNOFF
+ERROR: build/ci/top_mutants holds files that signoff did not write``),
+because processes of an earlier rehearsal, stopped by hand with its clone
+deleted under it, still wrote into the new clone's build folder by absolute
+path; it is not counted.
+
 What the run does not cover
 ---------------------------
 

@@ -265,10 +265,11 @@ the edge channels and the top's clock trees gained delay chains.
        share, which takes about 150 um of wire off each side's uncommon
        path (run top-route-10). On runs slice-final-4 and top-route-16 the
        skew across the slice pins is 46.6 to 50.9 ps at SS and 35.6 to
-       39.0 ps at FF, and flat timing passes in every mode at SS and FF. On the release runs slice-final-5 and
-       top-route-17 (commit 50d4e34), whose top tree came out different
-       from the same placement, it is 46.9 to 77.3 ps at SS and 32.3 to
-       54.0 ps at FF, and flat timing again passes in every mode.
+       39.0 ps at FF, and flat timing passes in every mode at SS and FF.
+       On the release runs slice-final-5 and top-route-17 (commit
+       50d4e34), whose top tree came out different from the same
+       placement, it is 46.9 to 77.3 ps at SS and 32.3 to 54.0 ps at FF,
+       and flat timing again passes in every mode.
      - Flat timing in every mode at SS and FF, and the plan targets'
        cross-level skew.
    * - C2

@@ -33,7 +33,8 @@ netlists of both levels, in that order. No line of the log begins with
 the slice's are unchanged from the earlier signed-off run, and the top's
 changed as below (committed as cf4ced0).
 
-Time by part (stage times from the flow's ``logs/*.time``):
+Time by part (parts from the times of their output files and logs, stage
+times from the flow's ``logs/*.time``):
 
 ===========================  ==========  ===========================================
 Part                         Wall time   Notes
@@ -60,8 +61,9 @@ equals the committed one. The top's placement (``5_place.odb``, b7c7a8e7…)
 equals top-route-16's, but its clock tree stage does not (``6_cts.odb``
 edee60ce… against 08f297c9…), so the routed and ECO databases differ from
 top-route-16's (``9_eco.odb`` 316fd483… against a55adf6f…). This is the
-top's tree-stage nondeterminism, listed in the design review tables; every figure
-below is this run's. The top's layout picture ``runs/top_final.png`` was
+top's tree-stage nondeterminism, listed in the document "Periyar-SAR
+physical flow", section "Known weaknesses"; every figure below is this
+run's. The top's layout picture ``runs/top_final.png`` was
 drawn again from this run's ``6_final.odb``.
 
 Figures
@@ -146,7 +148,8 @@ VSS from the top's cells      0.92%           0.92%  3%
 ============================  =====  =======  =====  =====
 
 The rail maps ``runs/ir_sum_VDD_SW.png``, ``runs/ir_sum_VDD.png`` and
-``runs/ir_sum_VSS.png`` now come from this run (the ``VDD_SW`` map came out
+``runs/ir_sum_VSS.png``, which ``scripts/ir_sum.py`` writes into
+``build/ir_sum``, were copied from this run (the ``VDD_SW`` map came out
 equal byte for byte to the one before). ``make handoff`` wrote every view
 into ``build/handoff``; its ``MANIFEST`` lists 25 files and names commit
 cf4ced0 "with local changes", the uncommitted records above.

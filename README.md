@@ -16,7 +16,8 @@ with its eight register-file SRAMs in two columns, merge tree in blue, run
 store SRAMs in the middle, combiner in orange, fill, decap and unnamed repair
 cells in grey. Picture from `scripts/layout_picture.py` on `6_final.odb` of
 run slice-final-5 (commit 50d4e34). The routed top of run top-route-17
-(same commit) is in `runs/top_final.png`.
+(same commit) is in `runs/top_final.png`, and the placement pictures of the
+first full pass in `runs/slice_place.png` and `runs/top_place.png`.
 
 ## Status: release 1.0, signed off
 

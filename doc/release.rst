@@ -16,8 +16,8 @@ build folder began empty, which ended with exit status 0 after 3 h 43 min
 (run record ``runs/release-1.0.rst``; runs slice-final-5, top-route-17,
 signoff-slice-11 and signoff-top-15). Commits after 50d4e34 change only
 records and documents: the sign-off figures that run wrote
-(``runs/signoff.csv``), the top's layout picture drawn again from its
-database, the run records, the README and the documents.
+(``runs/signoff.csv``), the top's layout picture and two IR maps drawn
+again from its databases, the run records, the README and the documents.
 
 =================================  ==========================================
 Result                             Run (commit 50d4e34)

@@ -362,8 +362,7 @@ report_clock_skew > $out_dir/reports/cts_skew_before_repair.txt
 
 # timing repair
 # scan_en is freed so that the shift paths get their hold buffers, as in
-# placement. A level can widen the hold uncertainty between two clocks for
-# the repair (flow/hold_margins.tcl, in flow/route.tcl as well).
+# placement.
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_DIR)/hold_margins.tcl
 set cells_before_setup [llength [$block getInsts]]
@@ -402,7 +401,6 @@ if {$parasitics eq "spef"} {
 # reports
 # On routed parasitics the nets keep them, and those that placement moved
 # are a little stale.
-unset_hold_margins
 set_case_analysis 0 [get_ports scan_en]
 if {$parasitics eq "placement"} {
   estimate_parasitics -placement

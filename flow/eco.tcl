@@ -10,11 +10,6 @@
 # repair that reaches its targets with few cells, every unchanged cell locked
 # while legalizing, and no change to any other net's wires or guides.
 source $::env(FLOW_DIR)/corners.tcl
-# The ECO repairs hold on the routed wires, from which the clocks' arrivals
-# are read, so the cross-clock margin that the earlier stages add for their
-# estimated wires (CROSS_HOLD_UNCERTAINTY) is left out. Sourced before any
-# clock existed, it had set nothing in the ECO of runs up to top-route-15.
-unset -nocomplain ::env(CROSS_HOLD_UNCERTAINTY)
 source $::env(FLOW_DIR)/hold_margins.tcl
 source $::env(FLOW_DIR)/extraction.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
@@ -37,18 +32,7 @@ set tag [expr {$round == 1 ? "" : "_$round"}]
 set ::eco_buffer_prefix [expr {$round == 1 ? "eco_far" : "eco${round}_far"}]
 set eco_input [expr {$round == 1 ? "8_route.odb" : "eco_round_[expr {$round - 1}].odb"}]
 set eco_output [expr {$round == $rounds ? "9_eco.odb" : "eco_round_$round.odb"}]
-# The last of several rounds can repair under another mode's constraints
-# (ECO_LAST_ROUND_SDC). At the top, the shift mode times every input from
-# the mean arrival of all registers, about 68 ps ahead of the axi_clk
-# registers at FF, and the func mode's repair does not see it: after two
-# rounds, 7 hold endpoints from s_axi_awaddr and 2 removal checks from the
-# resets missed by up to 15.9 ps there (run top-route-15). Their setup in
-# func has about 1 ns to spare.
-set mode_round [expr {$round == $rounds && $round > 1 && [info exists ::env(ECO_LAST_ROUND_SDC)]}]
-if {$mode_round} {
-  set ::env(SDC) $::env(ECO_LAST_ROUND_SDC)
-}
-puts "ECO round $round of $rounds: $eco_input to $eco_output, constraints $::env(SDC)"
+puts "ECO round $round of $rounds: $eco_input to $eco_output"
 
 read_db $out_dir/$eco_input
 source $platform_dir/setRC.tcl
@@ -107,6 +91,21 @@ proc net_pins {net} {
     lappend pins [$bterm getName]
   }
   return [lsort $pins]
+}
+# nets that are new or whose pins differ from the state before
+proc changed_nets {} {
+  global block nets_before
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
 }
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -214,19 +213,13 @@ if {[info exists ::env(SLICE_CLOCK_SS)] && $round == 1} {
   if {[info exists ::env(BALANCE_CLOCKS)]} {
     trim_chain_head ${follower}_delay [expr {$lead + $removed}]
   }
-  # the nets that the trim changed, found against the state before
+  # the nets that the trim changed lose their wires
   set trimmed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
+  foreach net [changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr trimmed
-    }
+    incr trimmed
   }
   puts $out [format "delay chains trimmed: %.1f ps taken out of clk (negative: added), %d nets changed" $removed $trimmed]
   close $out
@@ -308,7 +301,6 @@ puts $out "buffers for the far loads of nets still over the slew limit: $far_buf
 close $out
 repair_timing -setup -setup_margin 5
 repair_hold $hold_margin
-unset_hold_margins
 # The clock nets were held for the repair only.
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -366,14 +358,8 @@ foreach inst [$block getInsts] {
   }
 }
 set reroute [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set reroute $name 1
-  }
+foreach net [changed_nets] {
+  dict set reroute [$net getName] 1
 }
 foreach inst $moved {
   foreach iterm [$inst getITerms] {
@@ -484,7 +470,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   set markers_before $markers
   puts "route again, pass $pass: [llength $nets] nets with $markers markers"
-  file copy -force $out_dir/reports/eco_drc$tag.rpt $out_dir/reports/eco_drc${tag}_before_round_$pass.rpt
+  file copy -force $out_dir/reports/eco_drc$tag.rpt $out_dir/reports/eco_drc${tag}_route_[expr {$pass - 1}].rpt
   global_route -start_incremental
   foreach net $nets {
     # reconnecting the driver marks the net for the incremental global route
@@ -528,11 +514,7 @@ extract_routed $out_dir/eco_after.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/eco_after.spef
 }
-# A round under another mode's constraints reports with scan_en free, as
-# its repair saw it.
-if {!$mode_round} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 eco_report $report "after the ECO, on its own wires:"
 puts [exec cat $report]
 

@@ -18,45 +18,38 @@ proc drive_strength {master} {
   return 0
 }
 
+# Nets with a standard-cell pin whose slew lies over the threshold, worst
+# first. The macros' pins are left to repair_design.
+proc slew_nets {threshold} {
+  set found {}
+  foreach net [get_nets *] {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+        continue
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $threshold} {
+      lappend found [list $worst $net]
+    }
+  }
+  return [lmap item [lsort -real -decreasing -index 0 $found] {lindex $item 1}]
+}
+
 proc buffer_far_loads {buffer_cell far_um {margin 0} {repeater_um 0}} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   # The names of the new cells and nets start with ::eco_buffer_prefix, so
   # that each ECO round's cells can be told by name.
   set prefix [expr {[info exists ::eco_buffer_prefix] ? $::eco_buffer_prefix : "eco_far"}]
+  set threshold [expr {$::env(ECO_SLEW_LIMIT_PS) * (100 - $margin) / 100.0}]
   set nets {}
-  if {$margin > 0} {
-    with_output_to_variable worst { report_check_types -max_slew }
-    if {![regexp {\n\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $worst -> limit]} {
-      error "no slew limit in the report:\n$worst"
-    }
-    set threshold [expr {$limit * (100 - $margin) / 100.0}]
-    foreach net [get_nets *] {
-      foreach pin [get_pins -quiet -of_objects $net] {
-        set db_pin [sta::sta_to_db_pin $pin]
-        if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
-          continue
-        }
-        if {[get_property $pin slew_max] > $threshold} {
-          dict set nets [get_full_name $net] $net
-          break
-        }
-      }
-    }
-  } else {
-    with_output_to_variable text { report_check_types -max_slew -violators }
-    foreach line [split $text "\n"] {
-      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-          continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net]} {
-          dict set nets [get_full_name $net] $net
-        }
-      }
-    }
+  foreach net [slew_nets $threshold] {
+    dict set nets [get_full_name $net] $net
   }
+  set obstacles [expr {$repeater_um > 0 ? [block_boxes] : {}}]
   set added 0
   foreach {name net} $nets {
     set db_net [sta::sta_to_db_net $net]
@@ -103,7 +96,7 @@ proc buffer_far_loads {buffer_cell far_um {margin 0} {repeater_um 0}} {
         set cy [expr {$cy + double($y) / [llength $far]}]
       }
       set points [repeater_points $dx $dy [expr {round($cx)}] [expr {round($cy)}] \
-        [expr {round($repeater_um * $dbu)}]]
+        [expr {round($repeater_um * $dbu)}] $obstacles]
     }
     if {[llength $far] < [llength $loads] || !$strong} {
       set points [linsert $points 0 [list $dx $dy]]
@@ -142,9 +135,9 @@ proc buffer_far_loads {buffer_cell far_um {margin 0} {repeater_um 0}} {
 # centre and edge channels). The shortest route on which every place lies
 # in rows, within half a piece of where it is due, is taken; failing that,
 # the one with the fewest places left out.
-proc repeater_points {x0 y0 x1 y1 piece} {
+# outlines of the macros and hardened blocks, and of the large ones alone
+proc block_boxes {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set blocks {}
   set large {}
   foreach inst [$block getInsts] {
@@ -157,6 +150,13 @@ proc repeater_points {x0 y0 x1 y1 piece} {
       }
     }
   }
+  return [list $blocks $large]
+}
+
+proc repeater_points {x0 y0 x1 y1 piece obstacles} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign $obstacles blocks large
   set routes [list \
     [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] \
     [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]]

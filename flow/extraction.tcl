@@ -23,4 +23,6 @@ proc extract_routed {spef} {
   }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+  # the header's write date is fixed, so that the file repeats
+  exec sed -i {1,20s/^\*DATE .*/*DATE "Thu Jan 1 00:00:00 1970"/} $spef
 }

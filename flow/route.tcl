@@ -143,7 +143,6 @@ if {![info exists ::env(CTS_GLOBAL_ROUTE)]} {
   check_placement -verbose
   global_route -end_incremental {*}$congestion_args \
     -congestion_report_file $out_dir/reports/groute_congestion_repair.rpt
-  unset_hold_margins
 }
 puts "cells added by the repair at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 

@@ -11,8 +11,10 @@ ECO_ROUTE_ITERATIONS := 64
 # never converged (run record of the slice ECO). Gates on failing paths that
 # drive wires longer than ECO_FAR_WIRE_UM are tried nearer their loads, and
 # loads farther than ECO_FAR_LOAD_UM from a driver whose net stays over the
-# slew limit get a buffer (flow/eco_moves.tcl).
-ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_UM=20 ECO_FAR_LOAD_UM=10
+# slew limit get a buffer (flow/eco_moves.tcl). That limit is the
+# standard cells' own (default_max_transition in the kit's Liberty).
+ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_UM=20 ECO_FAR_LOAD_UM=10 \
+  ECO_SLEW_LIMIT_PS=320
 # At the top, far loads are also buffered on nets within 10% of the slew
 # limit: routed beside the ECO's new wires, such nets came out up to 9.3 ps
 # over it (run top-route-10). Routed wires already over the limit first get
@@ -24,11 +26,11 @@ ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_
 # (52 of the 313 clock nets in the first round of run top-route-15), so one
 # round left 38 hold endpoints at FF and 2 slew pins (run top-route-14), and
 # two left one slew pin and, in the shift mode only, 7 hold endpoints and 2
-# removal checks (run top-route-15). The third round repairs under the
-# shift mode's constraints.
+# removal checks (run top-route-15). Those came from the axi_clk registers
+# standing late against the mean of all registers, which the tree stage now
+# balances, so every round repairs under the functional constraints.
 slice_eco_env :=
-top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_ROUNDS=3 ECO_LAST_ROUND_SDC=constraints/periyar_top/shift.sdc
-PLATFORM := $(FLOW_HOME)/platforms/asap7
+top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_ROUNDS=3
 
 slice_views :=
 top_views := $(slice)/periyar_slice.lef $(slice)/periyar_slice_ss.lib $(slice)/periyar_slice_ff.lib \
@@ -62,36 +64,36 @@ final-$(1): $$($(1))/6_final.odb
 report-$(1): $$($(1))/reports/final_ss.txt $$($(1))/reports/final_tt.txt $$($(1))/reports/final_ff.txt
 gds-$(1): $$($(1))/6_final.gds
 
-$$($(1))/stamps/cts: flow/cts.tcl flow/clock_balance.tcl flow/hold_margins.tcl flow/groute_settings.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/5_place.odb $$($(1)_views) FORCE
+$$($(1))/stamps/cts: $$(kit) flow/cts.tcl $$(wildcard flow/periyar_$(1)/clock_sinks.tcl) flow/clock_balance.tcl flow/hold_margins.tcl flow/groute_settings.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/5_place.odb $$($(1)_views) FORCE
 	$$(call stamp,$$($(1)_env))
 $$($(1))/6_cts.odb: $$($(1))/stamps/cts
 	$$(call run_stage,$$($(1)),$$($(1)_env),cts,$$(OPENROAD) flow/cts.tcl)
 	@cat $$($(1))/reports/cts_clock.txt
 
-$$($(1))/stamps/groute: flow/route.tcl flow/groute_settings.tcl flow/hold_margins.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/6_cts.odb FORCE
+$$($(1))/stamps/groute: $$(kit) flow/route.tcl flow/groute_settings.tcl flow/hold_margins.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/6_cts.odb FORCE
 	$$(call stamp,$$($(1)_env))
 $$($(1))/7_groute.odb: $$($(1))/stamps/groute
 	$$(call run_stage,$$($(1)),$$($(1)_env),groute,$$(OPENROAD) flow/route.tcl)
 	@grep -A 12 "Final congestion report" $$($(1))/logs/groute.log
 
-$$($(1))/stamps/droute: flow/droute.tcl flow/fill.tcl flow/libraries.tcl $$($(1))/7_groute.odb FORCE
+$$($(1))/stamps/droute: $$(kit) flow/droute.tcl flow/fill.tcl flow/libraries.tcl $$($(1))/7_groute.odb FORCE
 	$$(call stamp,$$($(1)_env) ROUTE_THREADS=$$(ROUTE_THREADS) ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS))
 $$($(1))/8_route.odb: $$($(1))/stamps/droute
 	$$(call run_stage,$$($(1)),$$($(1)_env) THREADS=$$(ROUTE_THREADS) ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS),droute,openroad -no_init -exit -threads $$(ROUTE_THREADS) flow/droute.tcl)
 	@grep -E "fill and decap|nets without|Total number of violations" $$($(1))/logs/droute.log | tail -3
 
-$$($(1))/stamps/eco: flow/eco.tcl flow/eco_moves.tcl scripts/spef_drop_nets.py flow/extract.tcl flow/extraction.tcl flow/clock_balance.tcl flow/hold_margins.tcl flow/groute_settings.tcl flow/fill.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) \
+$$($(1))/stamps/eco: $$(kit) flow/eco.tcl flow/eco_moves.tcl scripts/spef_drop_nets.py flow/extract.tcl flow/extraction.tcl flow/clock_balance.tcl flow/hold_margins.tcl flow/groute_settings.tcl flow/fill.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) \
   $$($(1))/8_route.odb $$($(1)_views) FORCE
 	$$(call stamp,$$($(1)_env) ROUTE_THREADS=$$(ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS) $$(ECO_ENV)$$(if $$($(1)_eco_env), $$($(1)_eco_env)))
 $$($(1))/9_eco.odb: $$($(1))/stamps/eco
 	$$(call run_stage,$$($(1)),$$($(1)_env) THREADS=$$(ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS) $$(ECO_ENV) $$($(1)_eco_env),eco,openroad -no_init -exit -threads $$(ROUTE_THREADS) flow/eco.tcl)
 
-$$($(1))/stamps/final: flow/final.tcl flow/extraction.tcl $$(common_tcl) $$($(1))/$$($(1)_routed) FORCE
+$$($(1))/stamps/final: $$(kit) flow/final.tcl flow/extraction.tcl $$(common_tcl) $$($(1))/$$($(1)_routed) FORCE
 	$$(call stamp,$$($(1)_env) ROUTED_DB=$$($(1)_routed))
 $$($(1))/6_final.odb $$($(1))/6_final.def $$($(1))/6_final.v $$($(1))/6_final.spef &: $$($(1))/stamps/final
 	$$(call run_stage,$$($(1)),$$($(1)_env) ROUTED_DB=$$($(1)_routed),final,$$(OPENROAD) flow/final.tcl)
 
-$$($(1))/stamps/report: flow/report.tcl flow/corner.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/6_final.odb \
+$$($(1))/stamps/report: $$(kit) flow/report.tcl flow/corner.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/6_final.odb \
   $$($(1))/6_final.spef $$($(1)_report_views) FORCE
 	$$(call stamp,$$($(1)_env) $$($(1)_report_env))
 $$($(1))/reports/final_%.txt: $$($(1))/stamps/report
@@ -100,7 +102,7 @@ $$($(1))/reports/final_%.txt: $$($(1))/stamps/report
 $$($(1))/reports/clock_%.txt: $$($(1))/reports/final_%.txt
 	@test -f $$@
 
-$$($(1))/stamps/gds: scripts/def2gds.py $$($(1))/6_final.def $$($(1)_gds_extra) $$($(1)_lef_extra) FORCE
+$$($(1))/stamps/gds: $$(kit) scripts/def2gds.py $$($(1))/6_final.def $$($(1)_gds_extra) $$($(1)_lef_extra) FORCE
 	$$(call stamp,$$(gds_lefs) $$(gds_cells))
 $$($(1))/6_final.gds: $$($(1))/stamps/gds
 	$$(call run_stage,$$($(1)),,gds,klayout -zz -r scripts/def2gds.py -rd design=periyar_$(1) \

@@ -68,5 +68,8 @@ for cell in output.each_cell():
 
 if errors:
     sys.exit(1)
-output.write(settings["out"])
+# library dates are written as zero, so that the file repeats
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(settings["out"], options)
 print(f"def2gds: wrote {settings['out']} with {output.cells()} cells")

@@ -31,12 +31,16 @@ slice_env := DESIGN=periyar_slice OUT_DIR=$(slice) FLOW_DIR=flow THREADS=$(THREA
 # place of 1,500 BUFx2, and the global route then ended clean in 62 s with
 # no detoured net (run record top-hold-cells). Synthesis keeps the four tile
 # ports' output registers apart (KEEP_REGISTERS, flow/synth.tcl): merged,
-# one flop drove each bit's four port pins (run top-route-8).
+# one flop drove each bit's four port pins (run top-route-8). The axi_clk
+# tree follows clk's on the mean register arrival at FF, where hold from clk
+# into the AXI registers binds once the two clocks' 30 ps pin budget is in:
+# balanced at SS, the axi_clk registers came out 22 ps after clk's at FF
+# (release run signoff-top-15).
 top_env := DESIGN=periyar_top OUT_DIR=$(top) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_top/func.sdc BLOCK_LIBS=$(slice)/periyar_slice_ss.lib BLOCK_LEFS=$(slice)/periyar_slice.lef \
   BLACKBOXES=periyar_slice \
   SCAN_CHAINS='clk {16} axi_clk {17}' TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 \
-  CTS_ARGS='-sink_clustering_max_diameter 25 -distance_between_buffers 60 -balance_levels' BALANCE_CLOCKS='axi_clk clk' \
+  CTS_ARGS='-sink_clustering_max_diameter 25 -distance_between_buffers 60 -balance_levels' BALANCE_CLOCKS='axi_clk clk' BALANCE_CORNER=FF \
   SLICE_CLOCK_SS=$(slice)/reports/clock_ss.txt SLICE_CLOCK_FF=$(slice)/reports/clock_ff.txt \
   GROUTE_ARGS='-congestion_iterations 100' CLOCK_RULE=none \
   CTS_GLOBAL_ROUTE=1 LAYER_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.05 M5 0 M6 0.1' \

@@ -195,19 +195,35 @@ proc extend_chain {last label index} {
   return [list $output $net]
 }
 
-# Moves a chain's length by the number of its buffers that the offset is
-# worth at SS, and returns the nets to route again.
-proc trim_chain {label offset} {
+# Mean delay of one buffer of a chain, from the arrivals that the property
+# names (arrival_max_rise at SS, arrival_min_rise at FF).
+proc chain_step {label {property arrival_max_rise}} {
   set chain [chain_buffers $label]
   if {![llength $chain]} {
     error "no delay chain $label"
   }
   set total 0.0
   foreach buffer $chain {
-    set total [expr {$total + [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
-      - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    set total [expr {$total + [get_property [get_pins [$buffer getName]/Y] $property] \
+      - [get_property [get_pins [$buffer getName]/A] $property]}]
   }
-  set step [expr {$total / [llength $chain]}]
+  return [expr {$total / [llength $chain]}]
+}
+
+# The arrival that a clock balanced to another is judged by: the slow
+# corner's unless BALANCE_CORNER names the fast one.
+proc balance_property {} {
+  if {[info exists ::env(BALANCE_CORNER)] && $::env(BALANCE_CORNER) eq "FF"} {
+    return arrival_min_rise
+  }
+  return arrival_max_rise
+}
+
+# Moves a chain's length by the number of its buffers that the offset is
+# worth, and returns the nets to route again.
+proc trim_chain {label offset {property arrival_max_rise}} {
+  set chain [chain_buffers $label]
+  set step [chain_step $label $property]
   set count [expr {round($offset / $step)}]
   set count [expr {min($count, [llength $chain] - 1)}]
   puts [format "%s: %d buffers of %.1f ps, offset %.1f ps, %+d buffers" $label [llength $chain] $step $offset [expr {-$count}]]

@@ -232,12 +232,12 @@ if {[llength $early_gates]} {
 # balancing
 # Buffers go in ahead of a branch of the tree, one at a time, until the mean
 # register arrival at SS comes within 15 ps of its target.
-proc delay_branch {net keep clock_name target label {pins {}}} {
+proc delay_branch {net keep clock_name target label {pins {}} {property arrival_max_rise}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   estimate_parasitics -placement
   set count 0
-  while {[mean_arrival $clock_name arrival_max_rise $pins] + 15 < $target && $count < 24} {
+  while {[mean_arrival $clock_name $property $pins] + 15 < $target && $count < 24} {
     set sinks [lmap iterm [$net getITerms] {
       expr {[$iterm getIoType] eq "INPUT" && $iterm ni $keep ? $iterm : [continue]}
     }]
@@ -266,8 +266,8 @@ proc delay_branch {net keep clock_name target label {pins {}}} {
     incr count
     estimate_parasitics -placement
   }
-  puts [format "%s: %d buffers, mean register arrival %.1f ps against %.1f ps" \
-    $clock_name $count [mean_arrival $clock_name arrival_max_rise $pins] $target]
+  puts [format "%s: %d buffers, mean register arrival %.1f ps against %.1f ps (%s)" \
+    $clock_name $count [mean_arrival $clock_name $property $pins] $target $property]
 }
 
 # The top's clk tree is delayed until its boundary registers, at the ends of
@@ -286,11 +286,14 @@ if {[llength $early_gates]} {
 }
 
 # axi_clk is clk divided by two outside the engine, and registers pass data
-# between the two in one clk period, so its tree follows clk's.
+# between the two in one clk period, so its tree follows clk's. It is
+# balanced at the corner that BALANCE_CORNER names.
 if {[info exists ::env(BALANCE_CLOCKS)]} {
   lassign $::env(BALANCE_CLOCKS) follower leader
+  set balance [balance_property]
   estimate_parasitics -placement
-  delay_branch [[$block findBTerm $follower] getNet] {} $follower [mean_arrival $leader] ${follower}_delay
+  delay_branch [[$block findBTerm $follower] getNet] {} $follower [mean_arrival $leader $balance] ${follower}_delay \
+    {} $balance
 }
 
 # clock arrivals on global-route wires
@@ -337,13 +340,15 @@ if {[info exists ::env(CTS_GLOBAL_ROUTE)]} {
     estimate_parasitics -global_routing
   }
   if {[info exists ::env(BALANCE_CLOCKS)]} {
-    set lead [expr {[mean_arrival $follower] - [mean_arrival $leader]}]
+    set lead [expr {[mean_arrival $follower $balance] - [mean_arrival $leader $balance]}]
     global_route -start_incremental
-    trim_chain ${follower}_delay $lead
+    trim_chain ${follower}_delay $lead $balance
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
-    puts [format "on global-route wires: %s registers %.1f ps, %s registers %.1f ps at SS" \
-      $follower [mean_arrival $follower] $leader [mean_arrival $leader]]
+    foreach property {arrival_max_rise arrival_min_rise} corner {SS FF} {
+      puts [format "on global-route wires: %s registers %.1f ps, %s registers %.1f ps at %s" \
+        $follower [mean_arrival $follower $property] $leader [mean_arrival $leader $property] $corner]
+    }
   }
 
   routed_parasitics

@@ -136,24 +136,19 @@ routed_timing $out_dir/eco_routed$tag.spef
 eco_report $report "before the ECO, on the routed wires:"
 
 # Moves a delay chain's length by whole buffers at its head, where the
-# chain's buffers stand side by side, and returns the delay taken out (ps,
-# negative when buffers were added). Trimmed at its tail on the routed top
+# chain's buffers stand side by side, and returns the number taken out
+# (negative when buffers were added). Trimmed at its tail on the routed top
 # (trial top-h), the chain's last buffer left its long net to the tree's
 # root, whose new route came out slower than the old one: the axi_clk
 # registers ended 14 ps later at FF for a buffer less, and hold from clk
 # into axi_clk at -22.6 ps.
-proc trim_chain_head {label offset} {
+proc trim_chain_head {label offset {property arrival_max_rise}} {
   set block [ord::get_db_block]
   set chain [chain_buffers $label]
   if {[llength $chain] < 2} {
     error "delay chain $label has [llength $chain] buffers"
   }
-  set total 0.0
-  foreach buffer $chain {
-    set total [expr {$total + [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
-      - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-  }
-  set step [expr {$total / [llength $chain]}]
+  set step [chain_step $label $property]
   set count [expr {min(round($offset / $step), [llength $chain] - 1)}]
   puts [format "%s: %d buffers of %.1f ps, offset %.1f ps, %+d buffers at the head" $label [llength $chain] $step $offset [expr {-$count}]]
   set next [expr {[regsub {^clkbuf_.*_} [[lindex $chain end] getName] {}] + 1}]
@@ -184,7 +179,7 @@ proc trim_chain_head {label offset} {
     $buffer setLocation {*}[$head getLocation]
     $buffer setPlacementStatus PLACED
   }
-  return [expr {$count * $step}]
+  return $count
 }
 
 # clock balance across the levels, on the routed wires
@@ -201,17 +196,26 @@ if {[info exists ::env(SLICE_CLOCK_SS)] && $round == 1} {
   set slice_late [expr {[gate_arrival $gates arrival_max_rise] + [slice_arrival $::env(SLICE_CLOCK_SS) late]}]
   set boundary [boundary_clock_pins $::env(BLACKBOXES)]
   set top_late [mean_arrival clk arrival_max_rise $boundary]
+  set clk_step [chain_step clk_delay]
+  # A clock that follows clk also follows the buffers taken out of clk's
+  # chain, counted at its own balance corner.
   if {[info exists ::env(BALANCE_CLOCKS)]} {
     lassign $::env(BALANCE_CLOCKS) follower leader
-    set lead [expr {[mean_arrival $follower] - [mean_arrival $leader]}]
+    set balance [balance_property]
+    set lead [expr {[mean_arrival $follower $balance] - [mean_arrival $leader $balance]}]
+    set clk_balance_step [chain_step clk_delay $balance]
   }
   set line [format "routed clk: boundary registers %.1f ps, slice registers %.1f ps at SS" $top_late $slice_late]
   puts $line
   set out [open $report a]
   puts $out $line
-  set removed [trim_chain_head clk_delay [expr {$top_late - $slice_late}]]
+  set removed_buffers [trim_chain_head clk_delay [expr {$top_late - $slice_late}]]
+  set removed [expr {$removed_buffers * $clk_step}]
   if {[info exists ::env(BALANCE_CLOCKS)]} {
-    trim_chain_head ${follower}_delay [expr {$lead + $removed}]
+    set line [format "routed %s: registers %.1f ps after %s (%s)" $follower $lead $leader $balance]
+    puts $line
+    puts $out $line
+    trim_chain_head ${follower}_delay [expr {$lead + $removed_buffers * $clk_balance_step}] $balance
   }
   # the nets that the trim changed lose their wires
   set trimmed 0

@@ -267,8 +267,10 @@ at FF and 45 slice pins missed hold (run top-route-8). Buffers then go in
 ahead of the top's ``clk`` tree until the mean arrival at the top's boundary
 registers (those at the ends of paths that cross a slice pin) at SS matches
 the slices' registers, that is the gates' output plus the routed slice's
-mean register arrival, and ahead of the ``axi_clk`` tree until it matches
-``clk``. Register clock pins more than 30 um from their tree buffer get leaf
+mean register arrival, and ahead of the ``axi_clk`` tree until its mean
+register arrival at FF matches ``clk``'s (``BALANCE_CORNER``), since hold
+from ``clk`` into the AXI registers at FF is the transfer that the 30 ps
+pin budget leaves shortest. Register clock pins more than 30 um from their tree buffer get leaf
 buffers of their own, one for each cluster within 20 um, a lone pin
 included (``flow/periyar_top/clock_sinks.tcl``). Each such buffer is a
 sibling of the tree buffer, driven from its input net, so that its
@@ -297,10 +299,10 @@ again from the start and does not repair it, since the top's incremental
 route stopped on congestion even for 118 hold cells (GRT-0232).
 
 Global-route wires still put clk 23 ps and ``axi_clk`` 8 ps early against
-the routed top, so the top repairs hold from ``axi_clk`` into clk with a
-hold uncertainty of 23 ps in place of the SDC's 8 ps
-(``CROSS_HOLD_UNCERTAINTY``, ``flow/hold_margins.tcl``). The sign-off
-reports use the SDC's own figure. The NIC inputs' hold chains, about 650
+the routed top. The top's constraints give every transfer between the two
+clocks 38 ps of hold uncertainty, the clocks' own 8 ps and the chip's 30 ps
+pin-to-pin budget, which covers that offset, so every stage repairs hold
+with the SDC's own figures. The NIC inputs' hold chains, about 650
 buffers for the receive data into the peer-list SRAM's write registers,
 crowded the spine's north end, where the slice's adjustments left 163
 overflows, so the top adjusts M4 by 0.05, M5 by 0 and M6 by 0.1 and gives
@@ -363,7 +365,8 @@ the timer gives when asked.
 
 At the top the stage first trims both delay chains by whole buffers on the
 routed arrivals, so that the boundary registers meet the slices' registers
-at SS (``axi_clk`` follows clk by the same amount), takes the trimmed chain
+at SS, and ``axi_clk`` meets clk again at FF, counting the buffers taken
+out of clk's chain at that corner. It takes the trimmed chain
 nets' wires off and extracts once more. The repair then gets placement
 estimates for the nets it makes or changes and the SPEF for every routed
 net, and repairs slew and capacitance (``ECO_SLEW_MARGIN`` and
@@ -414,13 +417,9 @@ delay chains as the first round trimmed them; only the last round writes
 to route: in the first round of run top-route-15 it routed 50 clock nets
 again whose pins had not changed, and the capture clock of the ``axi_clk``
 registers came out up to 27 ps later at FF than the round's hold repair had
-seen (run record ``top-eco-rounds.rst``). The top runs three rounds; the
-last repairs under the shift mode's constraints (``ECO_LAST_ROUND_SDC``),
-since the shift mode times every input from the mean clock arrival of all
-registers, about 68 ps ahead of the ``axi_clk`` registers at FF, and the
-func mode's repair does not see those paths. The slice runs one round. The
-cross-clock hold margin of the earlier stages (``CROSS_HOLD_UNCERTAINTY``)
-is left out of the ECO, which times the clocks on their routed wires.
+seen (run record ``top-eco-rounds.rst``). The top runs three rounds, each
+under the func constraints with ``scan_en`` free, so that shift paths get
+their hold repair too. The slice runs one round.
 
 Known weaknesses
 ----------------

@@ -246,9 +246,14 @@ Clock           Pin           Period, ns   Relation
 ``scan_clk``    both pins     10.0         Shift mode only, from the tester
 ==============  ============  ===========  ==============================================
 
-The constraints take both clock pins as ideal sources with coincident rising
-edges, so any skew between the two pins adds to every transfer between the
-two domains. Port delays count from the block's own insertion delay, the
+Registers pass data between ``clk`` and ``axi_clk`` without a
+synchronizer, so the chip's clock generator must deliver the two pins'
+rising edges within 30 ps of each other at every corner. The top's
+constraints carry that budget on every transfer between the two clocks, in
+both directions and in ``func`` and ``slices_off``: 65 ps of setup
+uncertainty (the clocks' own 35 ps and the budget) and 38 ps of hold
+uncertainty (8 ps and the budget). A skew between the pins beyond 30 ps
+comes out of those transfers' slack and is not covered. Port delays count from the block's own insertion delay, the
 mean clock arrival at its port registers, and the top's timing models carry
 it in their arcs. The table gives it from the sign-off run of commit
 7617d21, the last run that recorded it at every corner.

@@ -122,7 +122,7 @@ $(slice)/stamps/scan: flow/scan.tcl flow/periyar_slice/pins.tcl $(common_tcl) $(
 $(slice)/4_scan.odb: $(slice)/stamps/scan
 	$(call run_stage,$(slice),$(slice_env),scan,$(OPENROAD) flow/scan.tcl)
 
-$(slice)/stamps/place: flow/place.tcl $(common_tcl) $(kit) $(slice_sdc) $(slice)/4_scan.odb FORCE
+$(slice)/stamps/place: flow/place.tcl flow/mirror.tcl flow/mirror_session.tcl $(common_tcl) $(kit) $(slice_sdc) $(slice)/4_scan.odb FORCE
 	$(call stamp,$(slice_env))
 $(slice)/5_place.odb: $(slice)/stamps/place
 	$(call run_stage,$(slice),$(slice_env),place,$(OPENROAD) flow/place.tcl)
@@ -171,7 +171,7 @@ $(top)/stamps/scan: flow/scan.tcl flow/periyar_top/pins.tcl $(common_tcl) $(kit)
 $(top)/4_scan.odb: $(top)/stamps/scan
 	$(call run_stage,$(top),$(top_env),scan,$(OPENROAD) flow/scan.tcl)
 
-$(top)/stamps/place: flow/place.tcl $(wildcard flow/periyar_top/ports.tcl) $(common_tcl) $(kit) $(top_sdc) $(top)/4_scan.odb \
+$(top)/stamps/place: flow/place.tcl flow/mirror.tcl flow/mirror_session.tcl $(wildcard flow/periyar_top/ports.tcl) $(common_tcl) $(kit) $(top_sdc) $(top)/4_scan.odb \
   $(slice)/periyar_slice_ss.lib FORCE
 	$(call stamp,$(top_env))
 $(top)/5_place.odb: $(top)/stamps/place

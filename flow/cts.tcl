@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/mirror.tcl
 
 read_db $out_dir/5_place.odb
 source $platform_dir/setRC.tcl
@@ -379,7 +380,7 @@ set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 # detailed placement
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # second pass on routed wires
@@ -399,7 +400,7 @@ if {$parasitics eq "spef"} {
   set second_cells [expr {[llength [$block getInsts]] - $cells_before_second}]
   puts "cells added by the second repair: $second_cells"
   detailed_placement
-  optimize_mirroring
+  mirror_cells
   check_placement -verbose
 }
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/mirror.tcl
 load_checkpoint 4_scan.odb
 read_constraints
 set_dont_use $dont_use
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement -max_displacement {180 180}
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # placed timing at SS

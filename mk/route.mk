@@ -64,7 +64,7 @@ final-$(1): $$($(1))/6_final.odb
 report-$(1): $$($(1))/reports/final_ss.txt $$($(1))/reports/final_tt.txt $$($(1))/reports/final_ff.txt
 gds-$(1): $$($(1))/6_final.gds
 
-$$($(1))/stamps/cts: $$(kit) flow/cts.tcl $$(wildcard flow/periyar_$(1)/clock_sinks.tcl) flow/clock_balance.tcl flow/hold_margins.tcl flow/groute_settings.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/5_place.odb $$($(1)_views) FORCE
+$$($(1))/stamps/cts: $$(kit) flow/cts.tcl flow/mirror.tcl flow/mirror_session.tcl $$(wildcard flow/periyar_$(1)/clock_sinks.tcl) flow/clock_balance.tcl flow/hold_margins.tcl flow/groute_settings.tcl flow/corners.tcl flow/libraries.tcl $$($(1)_sdc) $$($(1))/5_place.odb $$($(1)_views) FORCE
 	$$(call stamp,$$($(1)_env))
 $$($(1))/6_cts.odb: $$($(1))/stamps/cts
 	$$(call run_stage,$$($(1)),$$($(1)_env),cts,$$(OPENROAD) flow/cts.tcl)

@@ -35,7 +35,7 @@ slice_env := DESIGN=periyar_slice OUT_DIR=$(slice) FLOW_DIR=flow THREADS=$(THREA
 top_env := DESIGN=periyar_top OUT_DIR=$(top) FLOW_DIR=flow THREADS=$(THREADS) \
   SDC=constraints/periyar_top/func.sdc BLOCK_LIBS=$(slice)/periyar_slice_ss.lib BLOCK_LEFS=$(slice)/periyar_slice.lef \
   BLACKBOXES=periyar_slice \
-  SCAN_CHAINS='clk {16} axi_clk {17}' TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 \
+  SCAN_CHAINS='clk {16 17} axi_clk {17}' TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 \
   CTS_ARGS='-sink_clustering_max_diameter 25 -distance_between_buffers 60 -balance_levels' BALANCE_CLOCKS='axi_clk clk' \
   SLICE_CLOCK_SS=$(slice)/reports/clock_ss.txt SLICE_CLOCK_FF=$(slice)/reports/clock_ff.txt \
   GROUTE_ARGS='-congestion_iterations 100' CLOCK_RULE=none \

@@ -191,7 +191,7 @@ foreach port $ports {
       set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] $latch_name]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block $latch_name]
+      set previous [odb::dbNet_create $block ${latch_name}_q]
       [$latch findITerm Q] connect $previous
       lassign [$launch getLocation] x1 y1
       lassign [[lindex $run 0] getLocation] x2 y2

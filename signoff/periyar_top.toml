@@ -69,7 +69,12 @@ reason = "each reset pin is released through its own two-flop synchronizer in th
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the top's two chains after placement"
+reason = "the flow swaps in scan flops and stitches the top's two chains, with the lockup latch of chain 17, after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_17_axi_clk"]
+reason = "lockup latch of scan chain 17 between its clk and axi_clk flops, clocked with clk and open while clk is low, so the first axi_clk flop keeps its bit through the skew between the two trees in shift (specification, clocking)"
 
 [[allow]]
 what = "unread_input"

@@ -7,47 +7,74 @@ from pathlib import Path
 
 BENCH = "tb/scan_flush_tb.sv"
 SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\w+_ASAP7_75t_[LRS])\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
+LATCH = re.compile(r"^\s*(D[HL]Lx\w+_ASAP7_75t_[LRS])\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
+# open while its clock is low, so it holds through the launching edge
+LOCKUP_LATCH = re.compile(r"^\s*(DLLx\w+_ASAP7_75t_[LRS])\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
 
 
 class CheckError(Exception):
     pass
 
 
+# A lockup latch takes a line of its own, marked "lockup", and holds no
+# shift cycle.
 def read_listing(path):
     chains = {}
+    lockups = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
-        if len(fields) != 2 or not fields[0].isdigit():
+        if len(fields) not in (2, 3) or not fields[0].isdigit() or fields[2:] not in ([], ["lockup"]):
             raise CheckError(f"{path}:{number}: unparsed line '{line}'")
-        chains.setdefault(int(fields[0]), []).append(fields[1].replace("\\", ""))
+        chain = int(fields[0])
+        name = fields[1].replace("\\", "")
+        if len(fields) == 3:
+            if not chains.get(chain):
+                raise CheckError(f"{path}:{number}: lockup latch {name} before the first flop of chain {chain}")
+            lockups.setdefault(chain, []).append((name, len(chains[chain])))
+        else:
+            chains.setdefault(chain, []).append(name)
     if not chains:
         raise CheckError(f"{path} lists no chain")
-    return chains
+    for chain, latches in lockups.items():
+        if latches[-1][1] == len(chains[chain]):
+            raise CheckError(f"{path}: chain {chain} ends on lockup latch {latches[-1][0]}")
+    return chains, lockups
 
 
-def scan_flops(path):
-    flops = set()
+def netlist_cells(path, pattern):
+    cells = set()
     with open(path) as netlist:
         for line in netlist:
-            match = SCAN_FLOP.match(line)
+            match = pattern.match(line)
             if match:
-                flops.add(match.group(2).lstrip("\\"))
-    return flops
+                cells.add(match.group(2).lstrip("\\"))
+    return cells
 
 
-# each scan flop of the netlist listed once, and nothing else listed
-def match_flops(listing, chains, netlist):
+# each scan flop and latch of the netlist listed once, and nothing else listed
+def match_cells(listing, chains, lockups, netlist):
     listed = [name for members in chains.values() for name in members]
     if len(set(listed)) != len(listed):
         raise CheckError(f"{listing} names a flop twice")
-    flops = scan_flops(netlist)
+    flops = netlist_cells(netlist, SCAN_FLOP)
     missing = sorted(set(listed) - flops)
     if missing:
         raise CheckError(f"{len(missing)} listed flops are not scan flops in {netlist}, first {missing[0]}")
     unlisted = sorted(flops - set(listed))
     if unlisted:
         raise CheckError(f"{len(unlisted)} scan flops of {netlist} are on no chain, first {unlisted[0]}")
-    return len(flops)
+
+    listed = [name for latches in lockups.values() for name, _ in latches]
+    latches = netlist_cells(netlist, LATCH)
+    lockup_latches = netlist_cells(netlist, LOCKUP_LATCH)
+    wrong = sorted(set(listed) - lockup_latches)
+    if len(set(listed)) != len(listed) or wrong:
+        raise CheckError(f"{listing} names {', '.join(wrong) or 'a lockup latch twice'}, "
+                         f"not once each as a DLL latch of {netlist}")
+    unlisted = sorted(latches - set(listed))
+    if unlisted:
+        raise CheckError(f"{len(unlisted)} latches of {netlist} are on no chain, first {unlisted[0]}")
+    return len(flops), len(listed)
 
 
 # chain lengths for the verdict line
@@ -80,12 +107,13 @@ def flush(args):
     require([BENCH, args.cells] + sources + listings + args.models)
 
     # chain lengths
-    chains = read_listing(args.chains)
-    flops = match_flops(args.chains, chains, args.netlist)
+    chains, lockups = read_listing(args.chains)
+    flops, latches = match_cells(args.chains, chains, lockups, args.netlist)
     if args.level == "periyar_top":
         expected = [16, 17]
-        slice_chains = read_listing(args.slice_chains)
-        slice_flops = match_flops(args.slice_chains, slice_chains, args.slice_netlist)
+        slice_chains, slice_lockups = read_listing(args.slice_chains)
+        slice_flops, slice_latches = match_cells(args.slice_chains, slice_chains, slice_lockups, args.slice_netlist)
+        latches += 4 * slice_latches
         if sorted(slice_chains) != [0, 1, 2, 3]:
             raise CheckError(f"{args.slice_chains} lists chains {sorted(slice_chains)}, not 0 to 3")
         # chains 4s to 4s+3 run through slice s
@@ -132,7 +160,8 @@ def flush(args):
     if len(verdicts) != 1 or not verdicts[0].startswith("SCAN FLUSH PASS") or len(reported) != len(lengths):
         raise CheckError(f"no verdict read from {out / 'sim.log'}")
 
-    return f"{len(lengths)} chains ({describe(lengths)}), {flops} scan flops, each on one chain and flushed"
+    return (f"{len(lengths)} chains ({describe(lengths)}), {flops} scan flops and {latches} lockup latches, "
+            f"each on one chain and flushed")
 
 
 def main():

@@ -28,11 +28,26 @@ module scan_flush_tb;
 
   always #(SCAN_PERIOD_NS / 2) clk = ~clk;
 
+`ifdef SCAN_FLUSH_TOP
+  // axi_clk 1 ns behind clk
+  // Both pins carry the tester clock in shift. The lag stands for a late
+  // axi_clk tree, so a crossing from clk registers into axi_clk registers
+  // loses a bit unless its lockup latch holds it.
+  localparam real AXI_LAG_NS = 1.0;
+
+  logic axi_clk = 1'b0;
+
+  initial begin
+    #(AXI_LAG_NS);
+    forever #(SCAN_PERIOD_NS / 2) axi_clk = ~axi_clk;
+  end
+`endif
+
   // shift mode: both clock pins on the tester clock, resets released
 `ifdef SCAN_FLUSH_TOP
   periyar_top dut (
     .clk(clk),
-    .axi_clk(clk),
+    .axi_clk(axi_clk),
     .rst_n(1'b1),
     .axi_rst_n(1'b1),
     .tile_in_valid(4'b0),

@@ -43,7 +43,7 @@ plan-targets:
 	@status=0; \
 	$(call plan_level,periyar_slice,$(SLICE_FINAL_ODB) $(SLICE_SPEF_SS) $(SLICE_SPEF_FF)); \
 	$(call plan_level,periyar_top,$(TOP_FINAL_ODB) $(TOP_SPEF_SS) $(TOP_SPEF_FF) \
-	  --block-lib-ss $(SLICE_LIB_SS) --block-lib-ff $(SLICE_LIB_FF) \
+	  --block-lib-ss $(SLICE_LIB_SS) --block-lib-ff $(SLICE_LIB_FF) --slice-odb $(SLICE_FINAL_ODB) \
 	  --arrivals-ss $(STATICS_OUT)/flat_timing/arrivals_ss.txt --arrivals-ff $(STATICS_OUT)/flat_timing/arrivals_ff.txt); \
 	if [ $$status -eq 0 ]; then echo "plan targets PASS"; else echo "plan targets FAIL"; fi; \
 	exit $$status

@@ -11,8 +11,9 @@ MACRO_HALO_UM = 2.0
 CHAIN_BALANCE = 0.10
 ROUTING_LAYER = {"periyar_slice": "M6", "periyar_top": "M7"}
 SUPPLY_LAYER = {"periyar_slice": "M6", "periyar_top": "M9"}
-CHAIN_PORTS = {"periyar_slice": {0: "clk", 1: "clk", 2: "clk", 3: "clk"},
-               "periyar_top": {16: "clk", 17: "axi_clk"}}
+# clock domains of each chain in shift order, a lockup latch between two
+CHAIN_PORTS = {"periyar_slice": {0: ["clk"], 1: ["clk"], 2: ["clk"], 3: ["clk"]},
+               "periyar_top": {16: ["clk"], 17: ["clk", "axi_clk"]}}
 SLICE_ORIENTATION = {"u_slice_0": ("R0", "south", "west"), "u_slice_1": ("MX", "north", "west"),
                      "u_slice_2": ("MY", "south", "east"), "u_slice_3": ("R180", "north", "east")}
 CHANNEL_UM = 10.0
@@ -223,7 +224,7 @@ def top_checks(block, die, core, macros):
 
 
 def scan_load(net):
-    """The SI pin or scan output that a chain net reaches through repair buffers."""
+    """The SI pin, lockup latch input or scan output that a chain net reaches through repair buffers."""
     nets = [net]
     while nets:
         current = nets.pop()
@@ -232,7 +233,7 @@ def scan_load(net):
                 continue
             name = iterm.getMTerm().getName()
             master = iterm.getInst().getMaster().getName()
-            if name == "SI":
+            if name == "SI" or (name == "D" and master.startswith("DLLx")):
                 return iterm
             if re.match(r"(BUF|INV|HB)", master) and iterm.getInst().getFirstOutput().getNet():
                 nets.append(iterm.getInst().getFirstOutput().getNet())
@@ -244,36 +245,61 @@ def scan_load(net):
 
 def chain_checks(block, level):
     chains = {}
-    for port, domain in CHAIN_PORTS[level].items():
+    chained_latches = []
+    for port, domains in CHAIN_PORTS[level].items():
         bterm = block.findBTerm(f"scan_in[{port}]")
         net = bterm.getNet() if bterm else None
         members = []
+        latches = []
         end = None
         while net is not None:
             load = scan_load(net)
-            if load is None or isinstance(load, odb.dbBTerm) or load.getInst() in members:
+            if load is None or isinstance(load, odb.dbBTerm) or load.getInst() in members + latches:
                 end = load
                 break
-            members.append(load.getInst())
-            net = load.getInst().findITerm("QN").getNet()
+            if load.getMTerm().getName() == "D":
+                latches.append(load.getInst())
+                net = load.getInst().findITerm("Q").getNet()
+            else:
+                members.append(load.getInst())
+                net = load.getInst().findITerm("QN").getNet()
         ends_at_port = end is not None and isinstance(end, odb.dbBTerm) and end.getName() == f"scan_out[{port}]"
         check(len(members) > 0 and ends_at_port, f"chain {port} runs from scan_in to scan_out ({len(members)} flops)")
         check(not any("first_stage" in flop.getName() for flop in members[-1:]),
               f"chain {port} does not end on a synchronizer")
-        clocks = {clock_port(flop.findITerm("CLK").getNet()) for flop in members}
-        check(clocks <= {domain}, f"chain {port} stays on {domain} {sorted(clocks)}")
+
+        # clock order and lockup latches
+        order = []
+        changes = []
+        for index, flop in enumerate(members):
+            clock = clock_port(flop.findITerm("CLK").getNet())
+            if not order or order[-1] != clock:
+                order.append(clock)
+                changes.append((members[index - 1] if index else None, flop))
+        check(order == domains, f"chain {port} runs through {' then '.join(domains)} {order}")
+        joined = []
+        for latch, (launch, capture) in zip(latches, changes[1:]):
+            joined.append(scan_load(launch.findITerm("QN").getNet()) == latch.findITerm("D")
+                          and scan_load(latch.findITerm("Q").getNet()) == capture.findITerm("SI")
+                          and clock_port(latch.findITerm("CLK").getNet()) == clock_port(launch.findITerm("CLK").getNet()))
+        if len(changes) > 1:
+            message = (f"chain {port} has a lockup latch clocked like the flop before it at each of its "
+                       f"{len(changes) - 1} changes of clock {[latch.getName() for latch in latches]}")
+        else:
+            message = f"chain {port} has no lockup latch {[latch.getName() for latch in latches]}"
+        check(len(latches) == len(changes) - 1 and all(joined), message)
         chains[port] = members
+        chained_latches += latches
     lengths = [len(members) for members in chains.values()]
-    per_domain = {}
-    for port, domain in CHAIN_PORTS[level].items():
-        per_domain.setdefault(domain, []).append(len(chains[port]))
-    for domain, counts in per_domain.items():
-        check(min(counts) > 0 and max(counts) <= (1 + CHAIN_BALANCE) * min(counts),
-              f"chains on {domain} balanced within 10% {counts}")
+    check(min(lengths) > 0 and max(lengths) <= (1 + CHAIN_BALANCE) * min(lengths),
+          f"chains balanced within 10% {lengths}")
     scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
     plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"DFFHQN", inst.getMaster().getName())]
     check(sum(lengths) == scan_flops, f"every scan flop is on a chain ({sum(lengths)} of {scan_flops})")
     check(not plain_flops, f"no plain flop left off the chains {plain_flops[:3]}")
+    stray = [inst.getName() for inst in block.getInsts()
+             if re.match(r"D[HL]Lx", inst.getMaster().getName()) and inst not in chained_latches]
+    check(not stray, f"no latch off the chains {stray[:3]}")
 
 
 def clock_port(net):

@@ -22,6 +22,8 @@ SKEW_PS = 100.0
 
 SLICES = {"u_slice_0": ("R0", "south", "west"), "u_slice_1": ("MX", "north", "west"),
           "u_slice_2": ("MY", "south", "east"), "u_slice_3": ("R180", "north", "east")}
+SLICE_CHAINS = (0, 1, 2, 3)
+TOP_CHAINS = (16, 17)
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 
 failures = []
@@ -235,6 +237,80 @@ def top_pin_edges():
            f"{len(wrong)} elsewhere{listed(wrong)}")
 
 
+def scan_load(net):
+    nets = [net]
+    while nets:
+        current = nets.pop()
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            name = iterm.getMTerm().getName()
+            master = iterm.getInst().getMaster().getName()
+            if name == "SI" or (name == "D" and master.startswith("DLLx")):
+                return iterm
+            if re.match(r"(BUF|INV|HB)", master) and iterm.getInst().getFirstOutput().getNet():
+                nets.append(iterm.getInst().getFirstOutput().getNet())
+        for bterm in current.getBTerms():
+            if bterm.getName().startswith("scan_out"):
+                return bterm
+    return None
+
+
+# Flops from scan_in to scan_out of each chain, through repair buffers and
+# lockup latches; None for a chain that does not reach its own scan_out.
+def chain_lengths(chain_block, ports):
+    lengths = {}
+    for port in ports:
+        bterm = chain_block.findBTerm(f"scan_in[{port}]")
+        net = bterm.getNet() if bterm else None
+        seen = set()
+        flops = 0
+        lengths[port] = None
+        while net is not None:
+            load = scan_load(net)
+            if load is None:
+                break
+            if isinstance(load, odb.dbBTerm):
+                if load.getName() == f"scan_out[{port}]":
+                    lengths[port] = flops
+                break
+            inst = load.getInst()
+            if inst.getName() in seen:
+                break
+            seen.add(inst.getName())
+            if load.getMTerm().getName() == "SI":
+                flops += 1
+                net = inst.findITerm("QN").getNet()
+            else:
+                net = inst.findITerm("Q").getNet()
+    return lengths
+
+
+def scan_chains(slice_odb):
+    if level == "periyar_slice":
+        lengths = chain_lengths(block, SLICE_CHAINS)
+        broken = [str(port) for port, length in lengths.items() if length is None]
+        result(not broken, f"scan chains {', '.join(f'{port} of {length}' for port, length in lengths.items())} "
+               f"flops, {len(broken)} not from scan_in to scan_out{listed(broken)}")
+        return
+
+    # The limit is the slice's longest chain, which sets the shift length of
+    # the slices.
+    slice_db = odb.dbDatabase.create()
+    odb.read_db(slice_db, slice_odb)
+    slice_lengths = chain_lengths(slice_db.getChip().getBlock(), SLICE_CHAINS)
+    if None in slice_lengths.values():
+        result(False, f"a chain of {slice_odb} does not reach its scan_out ({slice_lengths})")
+        return
+    limit = max(slice_lengths.values())
+    lengths = chain_lengths(block, TOP_CHAINS)
+    for port, length in lengths.items():
+        if length is None:
+            result(False, f"top chain {port} does not run from scan_in to scan_out through top flops alone")
+        else:
+            result(length <= limit, f"top chain {port} {length} flops, limit {limit} (the slice's longest chain)")
+
+
 def driver_has_load(name):
     pin = block.findITerm(name) if "/" in name else None
     net = pin.getNet() if pin else (block.findBTerm(name).getNet() if block.findBTerm(name) else None)
@@ -361,6 +437,7 @@ parser.add_argument("--block-lib-ss", default="")
 parser.add_argument("--block-lib-ff", default="")
 parser.add_argument("--arrivals-ss", default="")
 parser.add_argument("--arrivals-ff", default="")
+parser.add_argument("--slice-odb", default="")
 arguments = parser.parse_args([word for word in sys.argv[1:] if word != "--"])
 level = arguments.level
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -370,7 +447,7 @@ block_libs = {"ss": arguments.block_lib_ss, "ff": arguments.block_lib_ff}
 
 inputs = [arguments.odb, *spefs.values(), sdc]
 if level == "periyar_top":
-    inputs += block_libs.values()
+    inputs += [*block_libs.values(), arguments.slice_odb]
 missing = [path or "(not given)" for path in inputs if not path or not os.path.exists(path)]
 if missing:
     result(False, f"missing inputs{listed(missing)}")
@@ -418,6 +495,9 @@ else:
     slice_placement(slices)
     channels(slices, cells)
     top_pin_edges()
+
+# scan
+scan_chains(arguments.slice_odb)
 
 # clock trees
 for corner in spefs:

@@ -165,18 +165,25 @@ Scan
 Every ``DFFHQN`` flop is rebuilt as the ``SDFH`` flop of the same drive and
 name. The reset synchronizers use ``DFFASRHQN``, which has no scan twin, and
 stay off the chains. A rough placement orders each clock domain's flops along
-a serpentine of 5.4 um strips, and the order is cut into chains of equal
-length. The RTL's tied scan outputs are rewired to a buffer from each chain's
-last flop. Since ``SDFH`` has only ``QN``, the chains invert at every flop.
-``build/LEVEL/scan_chains.txt`` lists each chain's flops in shift order.
+a serpentine of 5.4 um strips. ``SCAN_CHAINS`` gives each domain its scan
+ports, and the domains' orders, one after another, are cut into chains of
+equal length. A port listed under two domains takes the end of the first
+domain's order and the start of the second's. The flow joins the two parts
+with a ``DLLx1`` lockup latch (``scan_lockup_PORT_DOMAIN``), clocked from the
+same net as the flop before it, and turns each part so that the wire through
+the latch is the shortest. The RTL's tied scan outputs are rewired to a
+buffer from each chain's last flop. Since ``SDFH`` has only ``QN``, the
+chains invert at every flop. ``build/LEVEL/scan_chains.txt`` lists each
+chain's flops in shift order, with each lockup latch in its place on a line
+ending in ``lockup``.
 
-=========  ========  =============  ===============
-Level      Chains    Scan ports     Clock
-=========  ========  =============  ===============
-Slice      4         0 to 3         ``clk``
-Top        1         16             ``clk``
-Top        1         17             ``axi_clk``
-=========  ========  =============  ===============
+=========  ===================================  =============  ============================
+Level      ``SCAN_CHAINS``                      Scan ports     Clock
+=========  ===================================  =============  ============================
+Slice      ``clk {0 1 2 3}``                    0 to 3         ``clk``
+Top        ``clk {16 17} axi_clk {17}``         16             ``clk``
+Top                                             17             ``clk``, then ``axi_clk``
+=========  ===================================  =============  ============================
 
 Placement
 ---------
@@ -214,8 +221,10 @@ Checks
   10 um, peer-list SRAMs not at the two ends of the spine, and a port on the wrong
   edge or tile quarter;
 - a chain that does not run from its ``scan_in`` to its ``scan_out``, ends on
-  a synchronizer, mixes clocks or is more than 10% longer than another of its
-  clock, and a flop left off the chains.
+  a synchronizer, passes through other clocks than planned or in another
+  order, changes clock without a lockup latch clocked like the flop before
+  it, or is more than 10% longer than another chain of its level, and a flop
+  or latch left off the chains.
 
 ``make ci-flow`` places the slice, then fails on an SDC object that matches
 nothing, on any endpoint that ``check_setup`` finds unconstrained, and on any
@@ -454,6 +463,3 @@ mended; none of them fails a check of release 1.0 (run record
 - The stamp of the top's clock tree stage does not list
   ``flow/periyar_top/clock_sinks.tcl``, which the stage sources, so a
   change to that file alone does not rerun the stage.
-- The top's scan chains hold 4,097 and 171 flops against 3,016 in a slice
-  chain, since the specification keeps ``clk`` and ``axi_clk`` flops on
-  separate chains (run record ``top-scan-balance.rst``).

@@ -332,22 +332,31 @@ on the scratch top top-n, once the isolation cells took the ``test_mode``
 term. The UPF check passed on slice-final-5 and top-route-17 (commit
 50d4e34).
 
-==========  =========================  ============  ==============
-Chains      Registers                  Clock pin     Flops a chain
-==========  =========================  ============  ==============
-0 to 15     Slice s holds 4s to 4s+3   ``clk``       3,016
-16          The top's ``clk`` flops    ``clk``       4,097
-17          The top's ``axi_clk``      ``axi_clk``   171
+==========  ================================  ===================  ==============
+Chains      Registers                         Clock pin            Flops a chain
+==========  ================================  ===================  ==============
+0 to 15     Slice s holds 4s to 4s+3          ``clk``              3,016
+16          The top's ``clk`` flops in the    ``clk``              2,134
+            south half of the spine
+17          The other 1,963 ``clk`` flops,    ``clk``, then        2,134
+            from the north end, the lockup    ``axi_clk``
+            latch, then the 171 ``axi_clk``
             flops
-==========  =========================  ============  ==============
+==========  ================================  ===================  ==============
 
-The lengths are those that the scan flush reported on the release runs
-slice-final-5 and top-route-17 (commit 50d4e34), where it passed on every
-chain. Every
-scan flop (``SDFH``) has only an inverted output, so a chain of odd length
-delivers its pattern inverted. The slice chains are even, chain 16 is odd
-and chain 17 is odd. A load takes as many shift cycles as chain 16 holds
-flops, 41.0 us at 10 ns for 4,097.
+The slice lengths are those of the release run slice-final-5, and the top's
+those of the scan stage at placement. Chain 17 passes from ``clk`` to
+``axi_clk`` flops through the lockup latch ``scan_lockup_17_axi_clk``
+(``DLLx1``), which is clocked by ``clk`` and open while ``clk`` is low. It
+keeps the last ``clk`` bit through the rising edge, so the first ``axi_clk``
+flop takes the right bit even when ``axi_clk`` reaches it up to half a scan
+period after ``clk``. The chain file lists the latch in its place, on a line
+that ends in ``lockup``, and ATPG must model it as a lockup latch. It adds
+no shift cycle. The flush check clocks ``axi_clk`` 1 ns behind ``clk``, so
+chain 17 flushes only through a working latch. Every scan flop (``SDFH``) has only an inverted output, so a
+chain of odd length delivers its pattern inverted, and all 18 chains are
+even. A load takes 3,016 shift cycles, 30.2 us at 10 ns, set by the slice
+chains.
 
 ============================  ==============================================================
 Input                         In shift
@@ -422,11 +431,6 @@ checks, the acceptance power cycle and BIST, the UPF check, the IR sum and
 ==============================  ==============================================================  ==========================
 Item                            Figure                                                          Run
 ==============================  ==============================================================  ==========================
-Top scan chain balance          Chain 16 holds 4,097 flops and chain 17 171, against 3,016 in   top-route-17 (50d4e34)
-                                a slice chain, so the top sets the shift length. The
-                                specification keeps ``clk`` and ``axi_clk`` flops on separate
-                                chains and gives the top two, so the lengths stand as built
-                                (record "Top scan chain lengths")
 Top clock tree repeatability    The top's tree stage gave a different database from the same    top-route-16 (83add0b),
                                 placement in two runs; skew across the slice pins at SS was     top-route-17 (50d4e34)
                                 46.6 to 50.9 ps on one and 46.9 to 77.3 ps on the other,

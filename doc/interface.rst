@@ -329,5 +329,23 @@ Port                  Dir    Description
 ====================  =====  ===========================================================
 
 In shift mode ``clk`` and ``axi_clk`` are both driven by the tester at 10 ns.
-No chain crosses the boundary of a slice, and no chain mixes registers of
-``clk`` and ``axi_clk``.
+No chain crosses the boundary of a slice, so the top's registers are on
+chains 16 and 17 alone.
+
+==============  ==============================================================
+Chains          Content in shift order
+==============  ==============================================================
+4s to 4s+3      slice ``s``
+16              the top's ``clk`` registers in the south half of the spine
+17              the top's other ``clk`` registers, the lockup latch
+                ``scan_lockup_17_axi_clk``, then the top's ``axi_clk``
+                registers
+==============  ==============================================================
+
+Chains 16 and 17 share the top's scan flops evenly, and neither is longer
+than a slice chain. The integration guide (Scan) gives the lengths. The
+lockup latch is clocked by ``clk`` and is open while ``clk`` is low. It
+holds the last ``clk`` bit of chain 17 through the rising edge, so the first
+``axi_clk`` register still shifts the right bit when its clock edge comes up
+to half a scan period after ``clk``. The latch adds no shift cycle, so a load
+takes as many cycles as the longest chain holds flops.

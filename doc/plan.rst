@@ -353,10 +353,16 @@ is therefore delayed by a chain of its own until its mean register arrival
 meets the top's ``clk`` registers, and the skew between them is reported
 with the clock trees.
 
-In ``shift`` the tester drives ``clk`` and ``axi_clk`` at 10 ns. Chains 0 to 15
-stay inside their slices, chain 16 holds the top's ``clk`` registers and chain
-17 its ``axi_clk`` registers. The reset synchronizer flops are left off the
-chains.
+In ``shift`` the tester drives ``clk`` and ``axi_clk`` from one clock at
+10 ns. Chains 0 to 15 stay inside their slices, and no chain crosses the
+``VDD_SW`` boundary. The top's two chains share its scan flops evenly, so
+neither is longer than a slice chain (3,016 flops). Chain 16 holds part of
+the top's ``clk`` registers. Chain 17 holds the rest of them and then the
+``axi_clk`` registers, through a lockup latch (``DLLx1``) that is clocked by
+``clk`` and open while ``clk`` is low. The latch keeps the last ``clk`` bit
+through the rising edge, so the first ``axi_clk`` register takes the right
+bit even when the ``axi_clk`` tree is up to half a scan period later than the
+``clk`` tree. The reset synchronizer flops are left off the chains.
 
 Skew between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -168,6 +168,8 @@ top-route-17           50d4e34      top         ECO,       +9.8        0       +
                                                 rounds                                     (317.0 ps)
                                                 (clean
                                                 make)
+top-place-lockup       b532659      top         placement  +89.7       0       not run     chains 2,134  top-scan-lockup.rst
+                                                                                           and 2,134
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:

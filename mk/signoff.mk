@@ -16,4 +16,4 @@ signoff-slice: $(slice)/6_final.odb $(slice)/6_final.gds abstract-slice
 signoff-top: $(top)/6_final.odb $(top)/6_final.gds
 	signoff run signoff/periyar_top.toml $(SIGNOFF_ARGS)
 
-own-checks: flat-timing plan-targets scan-flush-slice scan-flush-top reset-x reset-x-slice reset-x-netlist
+own-checks: flat-timing plan-targets scan-flush-slice scan-flush-top reset-x reset-x-slice reset-x-netlist ir-sum

@@ -58,10 +58,13 @@ def voltages(run, net):
             for number, row in enumerate(rows, 2):
                 if len(row) != 6:
                     stop(f"{path}:{number} cannot be read: {row}")
+                try:
+                    x, y, voltage = float(row[3]), float(row[4]), float(row[5])
+                except ValueError:
+                    stop(f"{path}:{number} cannot be read: {row}")
                 names.append(row[0].replace("\\", ""))
-                xs.append(float(row[3]))
-                ys.append(float(row[4]))
-                voltage = float(row[5])
+                xs.append(x)
+                ys.append(y)
                 drops.append(voltage if supply == 0 else supply - voltage)
     except (OSError, StopIteration, ValueError) as error:
         stop(f"cannot read {path}: {error}")
@@ -188,6 +191,15 @@ def main():
     switched_power = log_figure(options.top_run, "VDD_SW", "Total power") * 1e3
     expected = len(SLICES) * slice_power
     slices_fed = abs(switched_power - expected) <= 0.01 * expected
+
+    # the top's run must feed every rail at its bump points, not along its straps
+    notes = " ".join(top_report["checks"]["ir"].get("notes", []))
+    bump_points = 0
+    for net in ("VDD", "VDD_SW", "VSS"):
+        match = re.search(rf"\b{net} at the (\d+) points of power.sources", notes)
+        if match is None:
+            stop(f"{top_path}: the ir check does not feed {net} at power.sources (notes: {notes or 'none'})")
+        bump_points += int(match.group(1))
     if not slices_fed:
         fail(f"the top's run drew {switched_power:.1f} mW from VDD_SW, against {expected:.1f} mW for four slices "
              f"at the {slice_power:.1f} mW of the slice's own run, so its drop at the slice pins leaves their "
@@ -243,37 +255,48 @@ def main():
         missing = [name for name in SLICES if name not in set(data["names"])]
         if missing:
             stop(f"the top's {net} voltage file has no node for {missing}")
-    rows = [("VDD_SW to the slices' VDD", worst(top_switched, at_slices(top_switched)),
-             worst(slice_vdd, everywhere(slice_vdd)), worst(slice_vdd, at_cells(slice_vdd))),
-            ("VDD to the top's cells", worst(top_vdd, ~at_slices(top_vdd)), None, None),
-            ("VSS from the slices", worst(top_vss, at_slices(top_vss)),
-             worst(slice_vss, everywhere(slice_vss)), worst(slice_vss, at_cells(slice_vss))),
-            ("VSS from the top's cells", worst(top_vss, ~at_slices(top_vss)), None, None)]
+    # rail: the top's drop at the slice pins and at its own cells, and the slice's own drop
+    rails = [("VDD_SW", worst(top_switched, at_slices(top_switched)), None, worst(slice_vdd, everywhere(slice_vdd)),
+              worst(slice_vdd, at_cells(slice_vdd))),
+             ("VDD", None, worst(top_vdd, ~at_slices(top_vdd)), None, None),
+             ("VSS", worst(top_vss, at_slices(top_vss)), worst(top_vss, ~at_slices(top_vss)),
+              worst(slice_vss, everywhere(slice_vss)), worst(slice_vss, at_cells(slice_vss)))]
+
+    def cell(value):
+        return f"{value:.2f}" if value is not None else "-"
 
     lines = [f"static drop at {options.scale:g} times the workload's power, scaled from the sign-off runs at the "
              f"workload's power, against {options.limit:g}% of {supply:g} V",
-             f"top run: {options.top_run} ({switched_power:.1f} mW on VDD_SW)",
+             f"top run: {options.top_run} ({switched_power:.1f} mW on VDD_SW), fed at {bump_points} bump points",
              f"slice run: {options.slice_run} ({slice_power:.1f} mW a slice)",
              "",
-             f"{'rail':28s} {'top %':>7s} {'slice %':>8s} {'sum %':>7s} {'limit %':>8s}  verdict  worst nodes"]
-    for label, top, part, cells in rows:
-        top_share = percent(top[0])
-        slice_share = percent(part[0]) if part else 0.0
-        total = top_share + slice_share
+             f"{'rail':8s} {'top at slice pins %':>19s} {'top at cells %':>14s} {'slice %':>8s} {'sum %':>7s} "
+             f"{'limit %':>8s}  verdict"]
+    places = []
+    for net, pins, cells, part, part_cells in rails:
+        at_pins = percent(pins[0]) if pins else None
+        at_cells_share = percent(cells[0]) if cells else None
+        own = percent(part[0]) if part else None
+        total = max((at_pins or 0.0) + (own or 0.0), at_cells_share or 0.0)
         verdict = "pass" if total <= options.limit else "FAIL"
-        if part and not slices_fed:
+        if pins and not slices_fed:
             verdict = "void"
-        where = f"top {top[1]} ({top[2]:.1f}, {top[3]:.1f})"
-        if part:
-            where += f"; slice {part[1]} ({part[2]:.1f}, {part[3]:.1f}), at cells alone {percent(cells[0]):.2f}%"
-        lines.append(f"{label:28s} {top_share:7.2f} {(f'{slice_share:.2f}' if part else '-'):>8s} {total:7.2f} "
-                     f"{options.limit:8.2f}  {verdict:7s}  {where}")
+        lines.append(f"{net:8s} {cell(at_pins):>19s} {cell(at_cells_share):>14s} {cell(own):>8s} {total:7.2f} "
+                     f"{options.limit:8.2f}  {verdict}")
         if verdict == "FAIL":
-            failures.append(f"{label}: {total:.2f}% against {options.limit:g}%")
+            failures.append(f"{net}: {total:.2f}% against {options.limit:g}%")
+        if pins:
+            places.append(f"{net} top at the slice pins: {pins[1]} ({pins[2]:.1f}, {pins[3]:.1f})")
+        if cells:
+            places.append(f"{net} top at its cells: {cells[1]} ({cells[2]:.1f}, {cells[3]:.1f})")
+        if part:
+            places.append(f"{net} slice: {part[1]} ({part[2]:.1f}, {part[3]:.1f}), at its standard cells alone "
+                          f"{percent(part_cells[0]):.2f}%")
+    lines += ["", "worst nodes:"] + [f"  {place}" for place in places]
     lines += ["",
-              "The top's figure at a slice is the drop at the node on which the solver hangs that slice's whole",
-              "current, which overstates the drop at the slice's M6 pins. The slice's figure is its worst node,",
-              "an SRAM centre for the same reason; its worst standard cell is given beside it."]
+              "The top's figure at a slice's pins is read at the node on which the solver hangs that slice's whole",
+              "current, reached through the slice's own M6 pins, so it is above the drop at the pins. The slice's",
+              "figure is its worst node, an SRAM centre for the same reason."]
     report = "\n".join(lines)
     print(report)
     with open(os.path.join(options.out, "ir_sum.txt"), "w") as file:

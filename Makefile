@@ -139,7 +139,7 @@ $(top)/stamps/floorplan: flow/periyar_top/floorplan.tcl flow/periyar_top/isolati
 $(top)/2_floorplan.odb: $(top)/stamps/floorplan
 	$(call run_stage,$(top),$(top_env),floorplan,$(OPENROAD) flow/periyar_top/floorplan.tcl)
 
-$(top)/stamps/pdn: flow/periyar_top/pdn.tcl $(common_tcl) $(top)/2_floorplan.odb FORCE
+$(top)/stamps/pdn: flow/periyar_top/pdn.tcl signoff/periyar_top.power.toml $(common_tcl) $(top)/2_floorplan.odb FORCE
 	$(call stamp,$(top_env))
 $(top)/3_pdn.odb: $(top)/stamps/pdn
 	$(call run_stage,$(top),$(top_env),pdn,$(OPENROAD) flow/periyar_top/pdn.tcl)

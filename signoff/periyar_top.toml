@@ -1,4 +1,6 @@
-include = "signoff/periyar_top.limits.toml"
+# The power sources (bump feed points) come from the grid stage, which checks
+# that the committed file equals the grid it draws.
+include = ["signoff/periyar_top.limits.toml", "signoff/periyar_top.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 

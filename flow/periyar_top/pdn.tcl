@@ -10,9 +10,11 @@ proc microns {value} {
 set die [$block getDieArea]
 set core_box [$block getCoreArea]
 
-# the platform leaves M8 and M9 without resistance
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform leaves M8 and M9 without resistance. Sign-off takes M7's
+# 0.4 ohm a square for both, which is 1.0e-2 at their 0.04 um width, so the
+# estimate uses that and not the lower figures of the extraction rules.
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
 
 # supplies
 # The slices sit on the switched rail, everything else on the always-on one.
@@ -65,12 +67,12 @@ foreach x $columns {
 # M8 pairs are centred on the middle channel and, at a pitch of about 10 um,
 # on both edge channels too, so the rows there reach both rails. A bump row
 # lies on every fifth pair. M8 is held to its 2 um maximum width, so only M9
-# is sized. M9 pairs run under every bump column and midway between them over
+# is sized. M9 pairs run under the bump columns and midway between them over
 # the whole die height, so the north and south slices share their switched
-# straps. The spine's pairs carry up to twice that width, short of their
-# neighbours and of the spine's width, because they alone feed the always-on
-# rail. The spine's M8 carries VDD, and each slice has a grid of its own
-# whose M8 on VDD_SW takes over above it.
+# straps. The spine's pairs carry up to twice that width over the spine's
+# whole width, because they alone feed the always-on rail. The spine's M8
+# carries VDD, and each slice has a grid of its own whose M8 on VDD_SW takes
+# over above it.
 #
 # The spine's M8 straps are 1.2 um wide and 1 um apart, so that a pair fits
 # in each channel with room from the slices. The deck wants 1 um beside a
@@ -115,12 +117,17 @@ proc build_grid {width} {
   # M9 straps stay within the deck's 2 um maximum (M9.W.5): a width of metal
   # per net is drawn as that many pairs of straps of up to 2 um, spread
   # evenly over the pitch that one wide pair had, each pair centred as that
-  # pair was divided. Single straps of 6 um, and 12 um in the spine, broke
-  # the rule in the earlier grid. Each set of pairs is one stripe statement:
-  # pdngen dropped whole nets' straps where further statements on M9 added
-  # straps between those of an earlier one. The spine's pairs stand at the
-  # least pitch that keeps pairs 1.2 um apart (the deck wants 1 um beside
-  # wide M9, M9.S.8), within the room between the nearest side pairs.
+  # pair was divided. Each set of pairs is one stripe statement: pdngen
+  # dropped whole nets' straps where further statements on M9 added straps
+  # between those of an earlier one. Pairs keep 1.2 um apart (the deck wants
+  # 1 um beside wide M9, M9.S.8).
+  #
+  # The side pairs stand under the bump columns and midway between them, from
+  # the second column on each side, mirrored about the spine. The midway
+  # column next to the spine is left out on both sides. Kept on the east
+  # alone, it put a VDD_SW strap over the spine's edge, pdngen dropped the
+  # spine's last VSS strap beside it, and the spine's M8 ended 6 um short of
+  # the rows on that side.
   set side_pairs [expr {2 * int(($spine_left - $core_left) / $bump_pitch)}]
   set side_pitch [expr {$bump_pitch / 2}]
   set m9_max 2.0
@@ -137,16 +144,17 @@ proc build_grid {width} {
     -offset [expr {[first_offset $centre_x $core_left $width $spacing $side_pitch] + $shift}]
   add_pdn_stripe -grid spine -layer M9 -width $strap -spacing $m9_spacing -pitch $small_pitch -nets {VDD_SW VSS} \
     -number_of_straps [expr {$side_pairs * $count}] \
-    -offset [expr {$centre_x + $side_pitch - $spacing / 2 - $width / 2 - $core_left + $shift}]
-  set spine_width [expr {min(2 * $width, $bump_pitch / 2 - 2 * $spacing - $width, ($spine_right - $spine_left - $spacing) / 2)}]
-  set spine_room [expr {$side_pitch + $small_pitch - 2 * $strap - 3 * $m9_spacing}]
-  set spine_count [expr {int(ceil($spine_width / $m9_max - 1e-9))}]
-  while {$spine_count > 1 && 2 * $spine_count * $m9_max + (2 * $spine_count - 1) * $m9_spacing > $spine_room} {
-    incr spine_count -1
-  }
-  set spine_strap [expr {floor(min($m9_max, $spine_width / $spine_count) / 0.004 + 1e-6) * 0.004}]
-  set spine_pitch [expr {2 * ($spine_strap + $m9_spacing)}]
-  set spine_bundle [expr {$spine_count * $spine_pitch - $m9_spacing}]
+    -offset [expr {$centre_x + 2 * $side_pitch - $spacing / 2 - $width / 2 - $core_left + $shift}]
+
+  # The spine's pairs carry twice the side width, in as many pairs of straps
+  # as the spine holds at the widest, spread over its whole width. Both nets
+  # then have a strap near each edge, so that the M8 straps reach the ends of
+  # the rows, and under every bump of the spine column.
+  set spine_room [expr {$spine_right - $spine_left}]
+  set spine_count [expr {int(($spine_room + $m9_spacing) / (2 * ($m9_max + $m9_spacing)))}]
+  set spine_strap [expr {floor(min($m9_max, 2.0 * $width / $spine_count) / 0.004 + 1e-6) * 0.004}]
+  set spine_pitch [expr {floor(($spine_room - 2 * $spine_strap - $m9_spacing) / ($spine_count - 1) / 0.004) * 0.004}]
+  set spine_bundle [expr {($spine_count - 1) * $spine_pitch + 2 * $spine_strap + $m9_spacing}]
   puts [format "M9: %d pairs of %.3f um straps in each %.1f um of the sides, %d pairs of %.3f um in the spine (%.1f um)" \
     $count $strap $side_pitch $spine_count $spine_strap $spine_bundle]
   add_pdn_stripe -grid spine -layer M9 -width $spine_strap -spacing $m9_spacing -pitch $spine_pitch -nets {VDD VSS} \
@@ -164,14 +172,25 @@ proc build_grid {width} {
   # M7 picks up the slice's M6 straps. Its vias are spread to the V6 spacing
   # that the deck wants, which the default array misses. At a pitch of
   # 5.4 um, half the first one, the estimated drop at the slice centres fell
-  # from 3.24% to 2.58% on VDD_SW and from 3.13% to 2.68% on VSS. Each slice's grid
-  # reaches out over its edge channel on the west or east, which no M9 strap
+  # from 3.24% to 2.58% on VDD_SW and from 3.13% to 2.68% on VSS. A west
+  # slice's grid reaches out over its edge channel, which no M9 strap
   # crosses, so that the M8 there belongs to a grid that M9 feeds.
+  #
+  # The east copies get no halo, because pdngen applied theirs on the spine's
+  # side: it kept the spine's M5 or M8 straps 5.67 um away from them, and the
+  # rows' last 6 um reached M8 only through their M1 and M2 rails. Their edge
+  # channel is kept free of the spine's grid by obstructions on M5 and M8
+  # while pdngen runs, since no VDD strap on M9 would reach it there.
+  set obstructions {}
   foreach name {u_slice_0 u_slice_1 u_slice_2 u_slice_3} box $slice_boxes {
     if {[microns [$box xMax]] < $centre_x} {
       set halo [list [microns [expr {[$box xMin] - [$core_box xMin]}]] 0 0 0]
     } else {
-      set halo [list 0 0 [microns [expr {[$core_box xMax] - [$box xMax]}]] 0]
+      set halo {0 0 0 0}
+      foreach layer {M5 M8} {
+        lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+          [$box xMax] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+      }
     }
     define_pdn_grid -name $name -macro -instances $name -grid_over_boundary -voltage_domains CORE \
       -halo $halo
@@ -187,7 +206,53 @@ proc build_grid {width} {
   add_pdn_connect -grid peer_sram -layers {M4 M5}
 
   pdngen
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   link_switched_rail $m8_pitch $m8_width $spacing
+  bridge_ground
+}
+
+# The spine's VSS straps on M8 stop short of the slices' VSS straps, which
+# pdngen draws in another grid. Each pair that shares a track is joined
+# across the gap where their widths overlap, so that the VSS bumps over the
+# slices beside the spine also feed the spine's cells. Between the spine's
+# own VSS bumps, 100 um apart, the drop otherwise rose to 2.1% along M9.
+proc bridge_ground {} {
+  global block slice_boxes spine_left spine_right dbu bridge_wire
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set spine {}
+  set sides {}
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8} {
+        continue
+      }
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box xMin] >= round(($spine_left - 3) * $dbu) && [$box xMax] <= round(($spine_right + 3) * $dbu)} {
+        lappend spine $shape
+      } else {
+        lappend sides $shape
+      }
+    }
+  }
+  set bridge_wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+  foreach inner $spine {
+    lassign $inner left bottom right top
+    foreach outer $sides {
+      lassign $outer side_left side_bottom side_right side_top
+      set low [expr {max($bottom, $side_bottom)}]
+      set high [expr {min($top, $side_top)}]
+      if {$high <= $low} {
+        continue
+      }
+      if {$side_right <= $left && $left - $side_right < round(5 * $dbu)} {
+        odb::dbSBox_create $bridge_wire $m8 $side_right $low $left $high STRIPE
+      } elseif {$side_left >= $right && $side_left - $right < round(5 * $dbu)} {
+        odb::dbSBox_create $bridge_wire $m8 $right $low $side_left $high STRIPE
+      }
+    }
+  }
 }
 
 # The west and east slices' switched straps meet only through an M8 strap in
@@ -228,9 +293,12 @@ proc link_switched_rail {m8_pitch m8_width spacing} {
 
 # power estimate
 # The statement of work puts the workload at 2 to 3 W/mm2. The upper figure
-# is spread over each slice and over the top's cells, and the SRAMs carry
-# their analysis power on top. The cells are placed roughly for this run only.
+# is spread over the top's cells, and the SRAMs carry their analysis power on
+# top. The slices draw 3.2 W/mm2, because the slice's own sign-off measured
+# 81.3 mW for the workload (3.16 W/mm2). The cells are placed roughly for
+# this run only.
 set power_density 3.0
+set slice_density 3.2
 set voltage 0.7
 read_constraints
 global_placement -skip_io -density 0.6
@@ -249,7 +317,7 @@ foreach inst $top_cells {
   set_pdnsim_inst_power -inst [$inst getName] -power $cell_power
 }
 foreach box $slice_boxes name {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
-  set_pdnsim_inst_power -inst $name -power [expr {$power_density * [microns [$box getDX]] * [microns [$box getDY]] * 1e-6}]
+  set_pdnsim_inst_power -inst $name -power [expr {$slice_density * [microns [$box getDX]] * [microns [$box getDY]] * 1e-6}]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -260,29 +328,88 @@ foreach net {VDD VDD_SW VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VSS" ? 0 : $voltage}]
 }
 
-# strap width from the drop at the bumps
-# Each bump feeds every strap point under a 16 um pad. The solver hangs a
-# block's whole current on one node at its centre, which overstates the drop
-# at the slices and SRAMs, so the widths are judged by the drop at the top's
-# cells. They are tried from the thinnest until both of the cells' rails stay
-# within the 2.1% share, and the widest is kept if none does.
-proc worst_drop {net} {
-  global block bumps voltage out_dir
-  set sources $out_dir/reports/bumps_$net.csv
-  set file [open $sources w]
+# bump feed points
+# A bump is fed where its 16 um pad covers a crossing of its net's M9 and M8
+# straps that holds V8 cuts, the solver's only nodes on M9. Sign-off gets the
+# same points as power sources.
+proc bump_sources {net} {
+  global block bumps dbu
+  set tech [ord::get_db_tech]
+  set m8 [$tech findLayer M8]
+  set m9 [$tech findLayer M9]
+  set straps {M8 {} M9 {}}
+  set cuts {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[$via getTopLayer] eq $m9} {
+          lappend cuts [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      } elseif {[$box getTechLayer] in [list $m8 $m9]} {
+        dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set half [expr {round(8.0 * $dbu)}]
+  set points {}
   foreach bump [dict get $bumps $net] {
-    puts $file "[lindex $bump 0], [lindex $bump 1], 16, [expr {$net eq "VSS" ? 0 : $voltage}]"
+    set bump_x [expr {round([lindex $bump 0] * $dbu)}]
+    set bump_y [expr {round([lindex $bump 1] * $dbu)}]
+    foreach column [dict get $straps M9] {
+      lassign $column left bottom right top
+      set x [expr {($left + $right) / 2}]
+      if {abs($x - $bump_x) > $half} {
+        continue
+      }
+      foreach row [dict get $straps M8] {
+        lassign $row row_left row_bottom row_right row_top
+        set y [expr {($row_bottom + $row_top) / 2}]
+        if {abs($y - $bump_y) > $half || $row_left > $x || $row_right < $x || $bottom > $y || $top < $y} {
+          continue
+        }
+        foreach cut $cuts {
+          if {[lindex $cut 0] >= $left && [lindex $cut 0] <= $right && [lindex $cut 1] >= $row_bottom && [lindex $cut 1] <= $row_top} {
+            lappend points [list $x $y [expr {$right - $left}]]
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$points eq ""} {
+    error "no $net strap crosses under a $net bump"
+  }
+  return [lsort -unique [lsort -integer -index 1 [lsort -integer -index 0 $points]]]
+}
+
+# strap width from the drop at the bumps
+# The solver hangs a slice's whole current on one node at its centre, which
+# it reaches through the slice's own M6 pins, so the drop there takes in the
+# spread over the slice that the slice's own share covers. The slices are
+# therefore judged at their pins, in a second run with M6 of no resistance,
+# and the centre node, which sign-off reads, is shown beside them. The
+# widths are tried from the thinnest until the cells and the slice pins of
+# every rail stay within the 2.1% share.
+proc worst_drop {net sources tag} {
+  global block voltage out_dir dbu
+  set file [open $out_dir/reports/bumps_$net.csv w]
+  foreach point $sources {
+    lassign $point x y size
+    puts $file [format "%.3f, %.3f, %.3f, %s" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double($size) / $dbu}] [expr {$net eq "VSS" ? 0 : $voltage}]]
   }
   close $file
-  analyze_power_grid -net $net -vsrc $sources -voltage_file $out_dir/reports/ir_$net.csv
-  set worst {cells 0.0 blocks 0.0}
-  set file [open $out_dir/reports/ir_$net.csv]
+  set voltages $out_dir/reports/ir_$net$tag.csv
+  analyze_power_grid -net $net -vsrc $out_dir/reports/bumps_$net.csv -voltage_file $voltages
+  set worst {cells 0.0 slices 0.0}
+  set file [open $voltages]
   gets $file
   while {[gets $file line] >= 0} {
     set fields [split $line ,]
     set node_voltage [lindex $fields end]
     set drop [expr {$net eq "VSS" ? $node_voltage : $voltage - $node_voltage}]
-    set kind [expr {[[[$block findInst [lindex $fields 0]] getMaster] isBlock] ? "blocks" : "cells"}]
+    set kind [expr {[string match {u_slice_[0-3]} [lindex $fields 0]] ? "slices" : "cells"}]
     dict set worst $kind [expr {max([dict get $worst $kind], 100 * $drop / $voltage)}]
   }
   close $file
@@ -290,28 +417,72 @@ proc worst_drop {net} {
 }
 
 set report [open $out_dir/reports/ir_sizing.txt w]
-puts $report "M9 width, worst drop at cells and at block centres"
+puts $report "M9 width, worst drop at the top's cells, at the slice pins and at the slice centres"
 # Beyond 6 um, four 2 um pairs no longer fit a quarter of the side pitch.
-set widths {2 4 6}
+set widths {2.0 4.0 6.0}
+set kept ""
 foreach width $widths {
   build_grid $width
   set line [format "%4.1f um" $width]
-  set cell_drops {}
+  set judged {}
+  set sources {}
   foreach net {VDD VDD_SW VSS} {
-    set drops [worst_drop $net]
-    append line [format "  %s %.2f%% / %.2f%%" $net [dict get $drops cells] [dict get $drops blocks]]
-    lappend cell_drops [dict get $drops cells]
+    dict set sources $net [bump_sources $net]
+    set drops [worst_drop $net [dict get $sources $net] ""]
+    set pins {slices 0.0}
+    if {$net ne "VDD"} {
+      set_layer_rc -layer M6 -resistance 1e-9
+      set pins [worst_drop $net [dict get $sources $net] _pins]
+      source $platform_dir/setRC.tcl
+      set_layer_rc -layer M8 -resistance 1.0e-2
+      set_layer_rc -layer M9 -resistance 1.0e-2
+    }
+    append line [format "  %s %.2f%% / %.2f%% / %.2f%%" $net [dict get $drops cells] [dict get $pins slices] [dict get $drops slices]]
+    lappend judged [dict get $drops cells] [dict get $pins slices]
   }
   puts $report $line
-  if {[tcl::mathfunc::max {*}$cell_drops] <= 2.1 || $width == [lindex $widths end]} {
+  if {[tcl::mathfunc::max {*}$judged] <= 2.1} {
+    set kept $width
     break
   }
-  odb::dbSWire_destroy $link_wire
-  pdngen -ripup
-  pdngen -reset
+  if {$width != [lindex $widths end]} {
+    odb::dbSWire_destroy $link_wire
+    odb::dbSWire_destroy $bridge_wire
+    pdngen -ripup
+    pdngen -reset
+  }
+}
+if {$kept eq ""} {
+  puts $report "no width keeps every rail within the 2.1% share"
+} else {
+  puts $report [format "kept %.1f um" $kept]
 }
 close $report
 puts [exec cat $out_dir/reports/ir_sizing.txt]
+if {$kept eq ""} {
+  error "no M9 width keeps the drop from the bumps within the 2.1% share, see $out_dir/reports/ir_sizing.txt"
+}
+
+# sign-off's power sources
+# They are committed with sign-off's configuration, and must equal those of
+# the grid that this stage drew.
+set file [open $out_dir/reports/power_sources.toml w]
+puts $file "# Generated by flow/periyar_top/pdn.tcl from its bump map and grid: the points"
+puts $file "# on M9 under each 16 um bump pad where the net's V8 cuts stand. The grid stage"
+puts $file "# fails when this file differs from what it computes."
+puts $file "\[power.sources\]"
+foreach net {VDD VDD_SW VSS} {
+  puts $file "$net = \["
+  foreach point [dict get $sources $net] {
+    puts $file [format "  \[\"M9\", %.3f, %.3f\]," [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]]
+  }
+  puts $file "\]"
+}
+close $file
+set committed signoff/periyar_top.power.toml
+if {![file exists $committed] || [exec cat $committed] ne [exec cat $out_dir/reports/power_sources.toml]} {
+  error "$committed differs from the power sources of this grid, $out_dir/reports/power_sources.toml"
+}
 
 # The isolation gates keep their fixed sites beside the slice pins. Unplaced
 # here with the rest, placement had taken 189 of them more than 20 um away,

@@ -159,3 +159,11 @@ synthesis built for the RTL's clamp enable (clamp_enable_reg/QN or
 ``test_mode`` through its buffer, ``_19742_``, ``OR2x2``), found by its
 inputs, and fails if no such gate exists. The same scratch top placed
 with it (67 s, no RSZ-2008), with 360 isolation cells.
+
+Drop judged from the bumps
+--------------------------
+
+The grid was revised again, and judged with the feed points that sign-off
+now uses, in the record of the top's IR drop fed at the bumps. The width
+loop above no longer keeps its widest width when none meets the share: the
+grid stage fails instead.

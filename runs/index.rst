@@ -168,6 +168,16 @@ top-route-17           50d4e34      top         ECO,       +9.8        0       +
                                                 rounds                                     (317.0 ps)
                                                 (clean
                                                 make)
+top-pdn-1              uncommitted  top         power      not run     not     not run     grid stage    top-ir-bumps.rst
+                                                grid                   run                 failed on an
+                                                                                           empty sources
+                                                                                           file
+top-pdn-2              28e5e8b      top         power      not run     not     not run     6 um kept,    top-ir-bumps.rst
+                                                grid                   run                 VSS 1.91%
+                                                                                           at cells
+top-place-3            28e5e8b      top         placement  +76.1       0       not run     89% design    top-ir-bumps.rst
+                                                                                           area, on the
+                                                                                           new grid
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:

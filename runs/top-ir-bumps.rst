@@ -146,7 +146,16 @@ Not run
 -------
 
 The top has not been routed on this grid, so neither sign-off's IR fed at
-the bumps nor the sum on sign-off runs has been run. On the estimate, the
+the bumps nor the sum on sign-off runs has been run. Sign-off's IR with
+bump sources was tried on the earlier grid, on the routed database of a
+reference build of e3dfced before its last stages (``8_route.odb``), with
+the points that the grid stage's rule gives on that grid (42, 64 and 95)
+and each slice at the 81.3 mW of release 1.0, since no sign-off run of the
+slice was at hand. Its power check stopped before the drop was computed::
+
+    error run: the parasitics do not fit the layout (instance scan_out_driver\[17\]:A not found)
+
+so no sign-off figure fed at the bumps exists yet for either grid. On the estimate, the
 centre node of each slice reads 3.16% on ``VDD_SW`` and 3.33% on ``VSS``,
 which sign-off's ``drop/VDD_SW`` and ``drop/VSS`` will read against 2.1%, and
 which keeps the sum above 3%. At the pins the top's share holds (0.79% and

@@ -10,8 +10,7 @@ the SRAMs' abstract, typical-only views are estimates. The slice's global
 route had no overflow. Routed runs are timed with parasitics extracted from
 their wires; their DRC and LVS are in the sign-off runs below.
 
-=====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
-Run                    Commit       Level       Stage      WNS (ps)    TNS     Hold        Cell area     Record
+=====================  ===========  ==========  =========  ==========  ======  ==========  ============  =================Run                    Commit       Level       Stage      WNS (ps)    TNS     Hold        Cell area     Record
                                                                        (ns)                (um2)
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 heap-synth             uncommitted  topk_heap   synthesis  +16.1       0       not run     4,970 incl.   heap-level-path.rst
@@ -170,6 +169,17 @@ top-route-17           50d4e34      top         ECO,       +9.8        0       +
                                                 make)
 top-place-lockup       b532659      top         placement  +89.7       0       not run     chains 2,134  top-scan-lockup.rst
                                                                                            and 2,134
+=======
+top-pdn-1              uncommitted  top         power      not run     not     not run     grid stage    top-ir-bumps.rst
+                                                grid                   run                 failed on an
+                                                                                           empty sources
+                                                                                           file
+top-pdn-2              28e5e8b      top         power      not run     not     not run     6 um kept,    top-ir-bumps.rst
+                                                grid                   run                 VSS 1.91%
+                                                                                           at cells
+top-place-3            28e5e8b      top         placement  +76.1       0       not run     89% design    top-ir-bumps.rst
+                                                                                           area, on the
+                                                                                           new grid
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:

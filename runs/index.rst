@@ -169,7 +169,6 @@ top-route-17           50d4e34      top         ECO,       +9.8        0       +
                                                 make)
 top-place-lockup       b532659      top         placement  +89.7       0       not run     chains 2,134  top-scan-lockup.rst
                                                                                            and 2,134
-=======
 top-pdn-1              uncommitted  top         power      not run     not     not run     grid stage    top-ir-bumps.rst
                                                 grid                   run                 failed on an
                                                                                            empty sources

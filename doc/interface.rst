@@ -308,7 +308,9 @@ clock running, releases the clamps, releases the reset and lowers
 ``pm_off_ack``.
 
 A core reset puts the sequencer into the off state (clamps on, slice reset
-asserted, ``pm_off_ack`` = 1). It leaves that state only after it has sampled
+asserted, ``pm_off_ack`` = 1). The clamps close as soon as ``rst_n`` is
+asserted, before any clock edge, and the rest of that state is set at the
+first ``clk`` edge. The sequencer leaves the off state only after it has sampled
 ``pm_off_req`` = 0 at least two ``axi_clk`` edges after the reset was released,
 and then runs the power-on sequence. An AXI reset does not affect the
 sequencer. ``nic_link_up`` stays up while the slices are off. While the slices are off, no tile port is ready, a job start sets

@@ -9,53 +9,32 @@
 set block [ord::get_db_block]
 set iso_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set iso_width [$iso_master getWidth]
-set clamp_register [$block findInst clamp_enable_reg]
-if {$clamp_register eq "NULL"} {
-  error "no clamp_enable_reg to take the pass signal from"
-}
-set closed_net [[$clamp_register findITerm QN] getNet]
 
-# The RTL's clamps pass while the enable register is clear or test_mode is
-# high (scan opens the clamps). Synthesis built that pass term as one OR gate
-# of the register's QN and test_mode, through buffers; the isolation cells
-# take the same gate's output, so that in test the slices' outputs, their
-# scan chains among them, pass the clamps as they do in the RTL.
-proc from_port {net port} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return 1
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
+# The RTL's clamps pass while neither the sequencer's enable nor the core
+# reset is asserted, or while test_mode is high (scan opens the clamps).
+# periyar_top keeps that term as the net slice_clamp_pass, and every
+# isolation gate takes it, so that in test the slices' outputs, their scan
+# chains among them, pass the gates as they pass the RTL's clamps.
+set pass_net [$block findNet slice_clamp_pass]
+if {$pass_net eq "NULL"} {
+  error "no net slice_clamp_pass to take the clamps' pass term from"
 }
-set pass_net ""
-foreach iterm [$closed_net getITerms] {
-  set gate [$iterm getInst]
-  if {![string match OR2x* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set other [[$gate findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet]
-  if {$other ne "NULL" && [from_port $other test_mode]} {
-    set pass_net [[$gate findITerm Y] getNet]
-    puts "isolation pass term: [$gate getName] ([[$gate getMaster] getName]), net [$pass_net getName]"
-    break
+set pass_drivers {}
+foreach iterm [$pass_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend pass_drivers [$iterm getInst]
   }
 }
-if {$pass_net eq ""} {
-  error "no OR gate of clamp_enable_reg/QN and test_mode to take the pass term from"
+if {[llength $pass_drivers] != 1} {
+  error "slice_clamp_pass has [llength $pass_drivers] drivers, expected 1"
 }
+
+# Synthesis may drive the net from a buffer. The resizer's buffer removal
+# would move its loads to the buffer's input net and drop the name, so the
+# driver is kept as it is.
+set pass_driver [lindex $pass_drivers 0]
+$pass_driver setDoNotTouch 1
+puts "isolation pass term: net [$pass_net getName], driven by [$pass_driver getName] ([[$pass_driver getMaster] getName])"
 
 # rows and their occupied spans
 set row_spans {}

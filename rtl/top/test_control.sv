@@ -27,8 +27,11 @@ module test_control (
 
   logic unused_scan;
 
-  // scan opens the clamps and releases the slices
-  assign slice_clamp_enable = clamp_enable & ~test_mode;
+  // Scan opens the clamps and releases the slices. The core reset closes the
+  // clamps as it asserts, without waiting for the sequencer's register to
+  // take it at a clock edge, so they hold from power-up while the slice rail
+  // may still be off.
+  assign slice_clamp_enable = (clamp_enable | ~rst_n) & ~test_mode;
   assign slice_rst_n = slice_reset_n | test_mode;
 
   // chains 0 to 15 belong to the slices, 16 and 17 are stitched in the flow;

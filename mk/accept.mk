@@ -2,7 +2,7 @@ ACCEPT_CASES := tests/cases/empty.hex
 ACCEPT_JOBS_RUN := 5 0
 ACCEPT_JOBS := 4
 POWER_CYCLE_MUTANT ?=
-POWER_CYCLE_MUTANTS ?= clamp-early clamp-late clamp-close-late clamp-open isolation-open
+POWER_CYCLE_MUTANTS ?= clamp-early clamp-late clamp-close-late clamp-open isolation-open clamp-sync-reset
 BIST_SLICE_FAULT ?= u_slice_2*u_heap.g_memory[6].u_right:41:23:1
 BIST_PEER_FAULT ?= g_ram[0]:100:77:0
 

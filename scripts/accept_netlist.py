@@ -11,6 +11,7 @@ from pathlib import Path
 
 BENCH = "tb/accept_netlist_tb.sv"
 SLICES = 4
+PASS_NET = "slice_clamp_pass"
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\(")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
@@ -155,28 +156,33 @@ def slice_contents(netlist, cells, memories):
     return outputs, registers, srams
 
 
-# top: slice instances and the clamp enable register
+# top: slice instances, the sequencer's clamp register and the pass net that the isolation gates take
 
 def clamp_register(netlist):
     _, match = module_text(netlist, "periyar_top")
     slices = []
     found = []
+    drivers = []
     for cell, instance, pins, statement in statements(match.group(1)):
         if cell == "periyar_slice":
             slices.append(instance)
         if re.search(r"(^|\.)clamp_enable_reg$", instance.lstrip("\\")):
             found.append((cell, instance, pins, statement))
+        if any(net == PASS_NET for pin, net in pins.items() if pin in ("Y", "H", "L")):
+            drivers.append(statement)
     expected = [f"u_slice_{s}" for s in range(SLICES)]
     if sorted(slices) != expected:
         raise CheckError(f"top netlist has slice instances {slices}, expected {expected}")
     if len(found) != 1:
-        raise CheckError(f"{len(found)} clamp enable registers in {netlist}, expected 1")
+        raise CheckError(f"{len(found)} clamp registers in {netlist}, expected 1")
+    if len(drivers) != 1:
+        raise CheckError(f"{len(drivers)} drivers of the pass net {PASS_NET} in {netlist}, expected 1")
     cell, instance, pins, statement = found[0]
     pin = "QN" if "QN" in pins else "Q"
     if pin not in pins or "D" not in pins or "CLK" not in pins:
-        raise CheckError(f"clamp enable register {instance} ({cell}) has pins {sorted(pins)}")
-    return {"instance": instance, "pin": pin, "net": pins[pin], "d": pins["D"], "clk": pins["CLK"],
-            "statement": statement}
+        raise CheckError(f"clamp register {instance} ({cell}) has pins {sorted(pins)}")
+    return {"instance": instance, "cell": cell, "pin": pin, "net": pins[pin], "d": pins["D"], "clk": pins["CLK"],
+            "statement": statement, "pass_driver": drivers[0]}
 
 
 def port_bits(connection):
@@ -232,9 +238,13 @@ def write_rail(path, netlists, sources, seed):
 
     # the top's flops start from seeded random values, as in the sign-off's gate simulation, because synthesis
     # folded some synchronous clears into logic that reads the flop back, and four states never clear that x
+    # The clamp register alone starts open, the one value at which clamps that wait for a clock edge pass
+    # the unpowered slices' outputs at power-up.
     draw = random.Random(seed)
+    starts = {instance: draw.getrandbits(1) for instance, _ in netlists["top_registers"]}
+    starts[clamp["instance"]] = int(dict(netlists["top_registers"])[clamp["instance"]] == "IQN")
     lines += ["initial begin"]
-    lines += [f"  dut.{hierarchical(instance)}.{register} = 1'b{draw.getrandbits(1)};"
+    lines += [f"  dut.{hierarchical(instance)}.{register} = 1'b{starts[instance]};"
               for instance, register in netlists["top_registers"]]
     lines += ["end", ""]
 
@@ -249,9 +259,7 @@ def write_rail(path, netlists, sources, seed):
               for number, (name, gate, _) in enumerate(isolated)]
     lines += ["end", ""]
 
-    # The QN of clamp_enable_reg is the pass signal that the isolation gates take.
-    inverted = "~" if clamp["pin"] == "QN" else ""
-    lines += [f"assign clamp_enable = {inverted}dut.{hierarchical(clamp['net'])};", ""]
+    lines += [f"assign clamp_enable = ~dut.{PASS_NET};", ""]
 
     down = []
     up = []
@@ -274,7 +282,7 @@ def write_rail(path, netlists, sources, seed):
 
 # bad netlists for the failing demonstrations
 
-MUTANTS = ("clamp-early", "clamp-late", "clamp-close-late", "clamp-open", "isolation-open")
+MUTANTS = ("clamp-early", "clamp-late", "clamp-close-late", "clamp-open", "isolation-open", "clamp-sync-reset")
 
 
 def net_reference(net):
@@ -283,16 +291,15 @@ def net_reference(net):
     return re.compile(r"(?<![\w$\\])" + re.escape(net) + r"(?![\w$])")
 
 
-# every load of the pass net tied open, while the register and the net that the bench reads stay as they are
+# every load of the pass net tied open, while its driver and the net that the bench reads stay as they are
 def write_isolation_open(text, match, clamp, target):
-    reference = net_reference(clamp["net"])
-    tie = "TIEHIx1_ASAP7_75t_R accept_mutant_tie (.H" if clamp["pin"] == "QN" else \
-        "TIELOx1_ASAP7_75t_R accept_mutant_tie (.L"
+    reference = net_reference(PASS_NET)
+    tie = "TIEHIx1_ASAP7_75t_R accept_mutant_tie (.H"
     body = match.group(1)
     pieces = []
     loads = 0
     for statement in body.split(";"):
-        if instance_of(statement) and statement != clamp["statement"]:
+        if instance_of(statement) and statement != clamp["pass_driver"]:
             statement, count = reference.subn("accept_mutant_open", statement)
             loads += count
         elif re.match(r"\s*assign\b", statement):
@@ -302,7 +309,7 @@ def write_isolation_open(text, match, clamp, target):
             loads += count
         pieces.append(statement)
     if loads == 0:
-        raise CheckError(f"no load of {clamp['net']} to cut")
+        raise CheckError(f"no load of {PASS_NET} to cut")
     header_end = body.index(";") + 1
     body = ";".join(pieces)
     mutated = (text[:match.start(1)] + body[:header_end] + "\n wire accept_mutant_open;\n" + body[header_end:] +
@@ -311,10 +318,33 @@ def write_isolation_open(text, match, clamp, target):
     return loads
 
 
+# the pass net redriven as release 1.0 had it, from the register and test_mode alone, so that the core reset
+# closes the clamps only at a clock edge
+def write_sync_reset(text, match, clamp, target):
+    driver = clamp["pass_driver"]
+    moved = net_reference(PASS_NET).sub("accept_mutant_unused", driver)
+    if text.count(driver) != 1:
+        raise CheckError(f"cannot rewire the driver of {PASS_NET}")
+    register = hierarchical(clamp["net"])
+    cells = []
+    if clamp["pin"] == "QN":
+        cells.append(f" BUFx2_ASAP7_75t_R accept_mutant_buffer (.A({register}), .Y(accept_mutant_open));")
+    else:
+        cells.append(f" INVx1_ASAP7_75t_R accept_mutant_inverter (.A({register}), .Y(accept_mutant_open));")
+    cells.append(f" OR2x2_ASAP7_75t_R accept_mutant_gate (.A(accept_mutant_open), .B(test_mode), .Y({PASS_NET}));")
+    header_end = text.index(";", match.start()) + 1
+    end = match.end() - len("endmodule")
+    Path(target).write_text(text[:header_end] + "\n wire accept_mutant_unused;\n wire accept_mutant_open;\n" +
+                            text[header_end:end].replace(driver, moved) + "\n".join(cells) + "\n" + text[end:])
+
+
 def write_mutant(source, target, clamp, mutant):
     text, match = module_text(source, "periyar_top")
     if mutant == "isolation-open":
         write_isolation_open(text, match, clamp, target)
+        return
+    if mutant == "clamp-sync-reset":
+        write_sync_reset(text, match, clamp, target)
         return
     statement = clamp["statement"]
     moved = re.sub(r"\.%s\(\s*%s\s*\)" % (clamp["pin"], re.escape(clamp["net"])),
@@ -436,7 +466,8 @@ def read_netlists(args, out):
     top_registers = [(instance, cells[cell]) for cell, instance, _, _ in statements(match.group(1)) if cell in cells]
     isolated = isolated_outputs(match.group(1), outputs)
     print(f"slice: {len(outputs)} output ports, {len(registers)} registers, {len(srams)} SRAMs; "
-          f"top: {len(peer_srams)} SRAMs, clamp enable {clamp['instance']}.{clamp['pin']} on net {clamp['net']}")
+          f"top: {len(peer_srams)} SRAMs, clamp register {clamp['instance']}.{clamp['pin']} on net {clamp['net']}, "
+          f"pass net {PASS_NET}")
     print(f"top: {len(top_registers)} registers from random values (seed {args.seed}), "
           f"{len(isolated)} slice output bits behind isolation gates")
     if SLICES * len(srams) + len(peer_srams) != 42:
@@ -471,14 +502,14 @@ def power_cycle(args):
         print(f"bad input: {args.mutant}, in {top}, a copy of {netlists['top']}")
     print(f"compiled in {seconds:.0f} s")
     result = simulate(out, "power_cycle", power_plusargs(args), args.timeout)
-    report(result, ("rail ", "power ", "pm_off_req", "job ", "registers ", "isolation:", "note:"))
+    report(result, ("power-up:", "rail ", "power ", "pm_off_req", "job ", "registers ", "isolation:", "note:"))
     if "error" in result:
         raise CheckError(result["error"])
     if result["failures"]:
         raise CheckError(f"{len(result['failures'])} failures, first: {result['failures'][0]}")
-    needed = ["power on 1:", "power off 1:", "rail off", "rail on", "power on 2:", f"job {args.jobs_run[0]} done",
-              f"job {args.jobs_run[1]} done", "registers read with the slices off", "registers read after",
-              "isolation:"]
+    needed = ["power-up:", "power on 1:", "power off 1:", "rail off", "rail on", "power on 2:",
+              f"job {args.jobs_run[0]} done", f"job {args.jobs_run[1]} done", "registers read with the slices off",
+              "registers read after", "isolation:"]
     missing = [text for text in needed if not any(line.startswith(text) for line in result["lines"])]
     if missing:
         raise CheckError(f"the log lacks {missing}")
@@ -509,7 +540,7 @@ def power_cycle_mutants(args):
             survived.append(f"{mutant}: {detail}")
             continue
         print(f"{mutant} in {detail}:")
-        report(result, ("power ", "pm_off_req"))
+        report(result, ("power-up:", "power ", "pm_off_req"))
         if "error" in result:
             survived.append(f"{mutant}: {result['error']}")
         elif not result["failures"]:
@@ -583,6 +614,7 @@ def bist(args):
 
 
 def main():
+    global PASS_NET
     parser = argparse.ArgumentParser()
     parser.add_argument("run", choices=["power-cycle", "power-cycle-mutants", "bist"])
     parser.add_argument("--top-netlist", required=True)
@@ -597,11 +629,14 @@ def main():
     parser.add_argument("--slice-fault", default="u_slice_2*u_heap.g_memory[6].u_right:41:23:1")
     parser.add_argument("--peer-fault", default="g_ram[0]:100:77:0")
     parser.add_argument("--jobs", type=int, choices=range(1, 5), default=3)
+    parser.add_argument("--pass-net", default=PASS_NET,
+                        help="the net that the isolation gates take, to run the bench on a netlist of release 1.0")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycle-limit", type=int, default=20000)
     parser.add_argument("--compile-timeout", type=int, default=1200)
     parser.add_argument("--timeout", type=int, default=2400)
     args = parser.parse_args()
+    PASS_NET = args.pass_net
 
     title = {"power-cycle": "POWER CYCLE", "power-cycle-mutants": "POWER CYCLE MUTANTS",
              "bist": "BIST NETLIST"}[args.run]

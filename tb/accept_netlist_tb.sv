@@ -49,7 +49,7 @@ module accept_netlist_tb;
     $finish;
   endtask
 
-  // rail model, the top's start values, isolation gate outputs and the clamp enable net, written by the runner
+  // rail model, the top's start values, isolation gate outputs and the clamps' pass net, written by the runner
   // from the netlists
   int slice_registers;
   int slice_memories;
@@ -752,6 +752,33 @@ module accept_netlist_tb;
       fail($sformatf("%0d power-offs and %0d power-ons seen, expected 1 and 2", power_offs, power_ons));
   endtask
 
+  // VDD comes up with the slice rail off and both resets asserted. Before the first clock edge every clamp
+  // output must be at 0 and every top output known. The reset pins start unknown, so that the cell models,
+  // whose asynchronous reset acts on an edge, see the reset assert after the top's start values are set.
+  task automatic power_up();
+    int failures_before;
+    rst_n = 1'bx;
+    axi_rst_n = 1'bx;
+    switch_rail(1'b0);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    #(period_ns / 8.0);
+
+    failures_before = failures;
+    if (clk !== 1'b0 || cycle != 0)
+      give_up("the power-up check came after a clock edge");
+    if (clamp_enable !== 1'b1)
+      fail($sformatf("clamp enable is %b at power-up, before the first clock edge", clamp_enable));
+    if (isolated_outputs !== '0)
+      fail({"isolated slice outputs not at their clamp value 0 at power-up, before the first clock edge: ",
+            open_isolation()});
+    check_top_outputs();
+    if (failures == failures_before)
+      $display("power-up: slice rail off, resets asserted, no clock edge yet: clamp enable 1, %0d clamp outputs at 0, 24 top outputs known",
+               ISOLATED_OUTPUTS);
+  endtask
+
   // march test of every SRAM, with the BIST_FAIL bits that the runner expects
   task automatic run_bist();
     logic [31:0] fail0;
@@ -812,10 +839,13 @@ module accept_netlist_tb;
     if (!$value$plusargs("cycle_limit=%d", cycle_limit))
       cycle_limit = 20000;
 
-    // the rail is taken as coming up at time zero with every slice register unknown
+    // the slice rail comes up in the core reset, with every slice register unknown
+    power_up();
     repeat (4) @(negedge clk);
     checking = 1'b1;
-    repeat (6) @(negedge clk);
+    repeat (2) @(negedge clk);
+    switch_rail(1'b1);
+    repeat (4) @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     wait_power_on();

@@ -28,12 +28,7 @@ foreach iterm [$pass_net getITerms] {
 if {[llength $pass_drivers] != 1} {
   error "slice_clamp_pass has [llength $pass_drivers] drivers, expected 1"
 }
-
-# Synthesis may drive the net from a buffer. The resizer's buffer removal
-# would move its loads to the buffer's input net and drop the name, so the
-# driver is kept as it is.
 set pass_driver [lindex $pass_drivers 0]
-$pass_driver setDoNotTouch 1
 puts "isolation pass term: net [$pass_net getName], driven by [$pass_driver getName] ([[$pass_driver getMaster] getName])"
 
 # rows and their occupied spans

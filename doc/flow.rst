@@ -117,8 +117,9 @@ die edge, so that the edge channels run on into the spine. The slices' pins
 lie on the middle of each slice's spine edge, which the SRAMs leave free.
 Stacked at the north end, SRAM 1 faced the north-west slice's pins and
 global routing overflowed there. Every slice output gets an AND gate with
-the clamps' pass term (the net ``slice_clamp_pass``, which the RTL keeps by
-name through synthesis) in the spine row beside its pin
+the clamps' pass term (``slice_clamp_pass``, an inverter's output from the
+net ``slice_clamp_enable``, which the RTL keeps by name through synthesis)
+in the spine row beside its pin
 (``flow/periyar_top/isolation.tcl``), because synthesis merged the four
 slices' clamps behind logic that the always-on cells share, and the net
 between pin and gate is kept from repair. Tile ports take the quarters of

@@ -10,26 +10,26 @@ set block [ord::get_db_block]
 set iso_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set iso_width [$iso_master getWidth]
 
-# The RTL's clamps pass while neither the sequencer's enable nor the core
-# reset is asserted, or while test_mode is high (scan opens the clamps).
-# periyar_top keeps that term as the net slice_clamp_pass, and every
-# isolation gate takes it, so that in test the slices' outputs, their scan
-# chains among them, pass the gates as they pass the RTL's clamps.
-set pass_net [$block findNet slice_clamp_pass]
-if {$pass_net eq "NULL"} {
-  error "no net slice_clamp_pass to take the clamps' pass term from"
+# The RTL's clamps close while the sequencer's enable or the core reset is
+# asserted, unless test_mode is high (scan opens the clamps). periyar_top
+# keeps that term as the net slice_clamp_enable, and every isolation gate
+# takes its inverse, so that in test the slices' outputs, their scan chains
+# among them, pass the gates as they pass the RTL's clamps.
+set enable_net [$block findNet slice_clamp_enable]
+if {$enable_net eq "NULL"} {
+  error "no net slice_clamp_enable to take the clamps' enable from"
 }
-set pass_drivers {}
-foreach iterm [$pass_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lappend pass_drivers [$iterm getInst]
-  }
-}
-if {[llength $pass_drivers] != 1} {
-  error "slice_clamp_pass has [llength $pass_drivers] drivers, expected 1"
-}
-set pass_driver [lindex $pass_drivers 0]
-puts "isolation pass term: net [$pass_net getName], driven by [$pass_driver getName] ([[$pass_driver getMaster] getName])"
+
+# The gates' pass term is a net of its own, named slice_clamp_pass, behind one
+# inverter. Synthesis drives slice_clamp_enable through buffers, and the
+# resizer's buffer removal gives the merged net the name of the buffer's
+# input, which took the kept name off it in a trial placement. A net driven
+# by an inverter keeps its name, since repair buffers only go after it.
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx3_ASAP7_75t_L] iso_pass_inverter]
+set pass_net [odb::dbNet_create $block slice_clamp_pass]
+[$inverter findITerm A] connect $enable_net
+[$inverter findITerm Y] connect $pass_net
+puts "isolation pass term: net [$pass_net getName] from [$enable_net getName] through [$inverter getName]"
 
 # rows and their occupied spans
 set row_spans {}

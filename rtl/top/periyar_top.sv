@@ -88,9 +88,10 @@ module periyar_top (
   logic          clamp_enable;
   logic          slice_reset_n;
   logic          clock_enable;
-  logic          slice_clamp_enable;
+  // The floorplan's isolation gates at the slice pins take this net by name,
+  // so it carries the keep attribute through synthesis.
   (* keep *)
-  logic          slice_clamp_pass;
+  logic          slice_clamp_enable;
   logic          slice_rst_n;
   logic [3:0]    slice_clk;
 
@@ -433,10 +434,6 @@ module periyar_top (
 
   // the slices' own lists go to the return merge only in the return phase
   assign slice_out_ready = return_select ? merge_out_ready : nic_out_ready;
-
-  // The floorplan's isolation gates at the slice pins take this net by name,
-  // so it carries the keep attribute through synthesis.
-  assign slice_clamp_pass = ~slice_clamp_enable;
 
   // slice clocks
   clock_gate u_clock_gate_0 (

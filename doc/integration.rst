@@ -49,8 +49,8 @@ Parasitics     ``spef/periyar_top.spef``,                  Extracted from the ro
                ``spef/periyar_slice.spef``
 Constraints    ``sdc/periyar_top/*.sdc``,                  Every mode of each level
                ``sdc/periyar_slice/*.sdc``
-Power intent   ``upf/periyar_top.upf``                     Both domains, copied from
-                                                           ``rtl/periyar_top.upf``
+Power intent   ``upf/periyar_top.upf``                     Both domains, with the clamps as built
+                                                           (see Power intent)
 Scan           ``scan/periyar_top_chains.txt``,            Each chain's flops in shift order
                ``scan/periyar_slice_chains.txt``
 =============  ==========================================  ==============================================
@@ -191,11 +191,15 @@ first makes the top's figures low, the second high.
 Power intent
 ------------
 
-``rtl/periyar_top.upf`` describes both domains in one file. The slice is a
+One UPF file describes both domains. The slice is a
 hardened block with one supply pair and no power management of its own, so
 it needs no file of its own. Its ``VDD`` and ``VSS`` pins are joined to
 ``VDD_SW`` and ``VSS`` at the top. The domains, the power state table and
 the clamps are those of the implementation plan's section on power domains.
+``rtl/periyar_top.upf`` serves the RTL. The hand-off's file is written from
+it and the final top database by ``scripts/handoff_upf.py`` (``make
+handoff-upf``, part of ``make handoff``), and differs only in its isolation
+strategy, which names the clamps and their enable as the netlist has them.
 
 ===================  ==============================================================
 Item                 In the file
@@ -208,7 +212,8 @@ Power states         ``RUN`` (all on), ``SLICES_OFF`` (``VDD_SW`` off), supplies
                      at 0.63 to 0.77 V
 Isolation            ``ISO_SLICE_OUTPUTS``: every slice output, at the parent, on
                      ``SS_ALWAYS_ON``, clamped to 0 while ``slice_clamp_enable`` is
-                     1
+                     1 (RTL), or while ``slice_clamp_pass`` is 0 at the 360 clamps
+                     named in ``-instance`` (hand-off)
 Retention, switches  None
 ===================  ==============================================================
 
@@ -219,21 +224,27 @@ multiplexers that choose among the slices' outputs, which would leave
 always-on cells on unclamped slice outputs. The top's floorplan therefore
 puts an ``AND2x2_ASAP7_75t_L`` at each of the 360 slice output pins, fixed in
 the spine row beside the pin, and keeps repair buffers off the net between
-pin and gate. These gates take the RTL's pass term, the OR gate of
-``clamp_enable_reg/QN`` and ``test_mode`` that synthesis built, so
-``test_mode`` opens them for scan as it does in the RTL. The UPF's
-``slice_clamp_enable`` survives in the netlist as the register
-``clamp_enable_reg`` (``QN`` = 0 while clamped) with ``test_mode`` at 0.
+pin and gate. The RTL keeps ``slice_clamp_enable`` by name through
+synthesis, and the floorplan drives the gates' net ``slice_clamp_pass`` from
+it through one inverter (``iso_pass_inverter``). The pass net is 0 while the
+sequencer's clamp register or the core reset is asserted, and 1 whenever
+``test_mode`` is 1, so scan opens the gates as it opens the RTL's clamps.
+Placement buffers it on its way to the 360 gates, and the hand-off UPF names
+it as the isolation signal (sense low), with the gates and the slice output
+that each isolates in ``-instance``.
 
-``make upf-check`` checks the file against the final netlists and databases
-of both levels: supply nets and pins, domain members, the supply of every
-cell, the clamp value of the RTL's clamp module, the absence of retention,
-that no register, SRAM or port follows a slice output while the enable is
-asserted, and that every clamp passes its output with ``test_mode`` at 1.
-It last ran on the databases of the release runs slice-final-5 and
-top-route-17 (commit 50d4e34), with no failure. It does not
-judge the order of the clamp release and the slice reset, which the
-acceptance power cycle covers.
+``make upf-check`` checks the hand-off file against the final netlists and
+databases of both levels: supply nets and pins, domain members, the supply
+of every cell and the absence of retention. For the isolation it checks
+that every named clamp stands in the netlist, takes its slice output and has
+its other input on ``slice_clamp_pass`` directly or through buffers, that
+every slice output is named with one clamp and reaches nothing else, that
+the sequencer's register and the core reset synchronizer each put the
+signal at its active value alone, that no register, SRAM or port follows a
+slice output while it is active, and that every clamp passes its output
+when it is released or ``test_mode`` is 1. It does not judge the order of
+the clamp release and the slice reset, which the acceptance power cycle
+covers.
 
 Clocks
 ------
@@ -279,11 +290,10 @@ Reset and power sequence
 
 ``rst_n`` and ``axi_rst_n`` assert asynchronously and are released through
 two-flop synchronizers. The reset pins' routes are bounded to one ``clk``
-period. The power sequencer and the clamp enable take the core reset
-synchronously, so the clamps close and the slice reset asserts only at the
-first ``clk`` edge of a core reset. ``clk`` must therefore run during the
-core reset before ``VDD_SW`` may be off or ramping, and until that edge after
-``VDD`` comes up the clamps are unknown.
+period. The clamps close as soon as ``rst_n`` is asserted, with no clock
+edge, so they hold from ``VDD`` power-up whatever ``VDD_SW`` does. The rest
+of the power sequencer takes the core reset at the first ``clk`` edge, so the
+slice reset asserts and ``pm_off_ack`` rises only with the clocks running.
 
 The handshake with the power manager runs as below. Cycles are ``clk``
 cycles from the ``axi_clk`` edge at which the pin register takes the new

@@ -5,6 +5,8 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS := 2
 HANDOFF_OPENROAD := openroad -no_init -exit -threads $(HANDOFF_THREADS)
 UPF := rtl/periyar_top.upf
+ISOLATION_SIGNAL := slice_clamp_pass
+handoff_upf := $(top)/periyar_top_handoff.upf
 
 slice_handoff_inputs := $(slice)/6_final.gds $(slice)/6_final.v $(slice)/6_final.spef $(slice)/periyar_slice.lef \
   $(slice)/periyar_slice_ss.lib $(slice)/periyar_slice_tt.lib $(slice)/periyar_slice_ff.lib $(slice)/scan_chains.txt
@@ -19,9 +21,17 @@ define require
 	  [ $$missing -eq 0 ]
 endef
 
-.PHONY: handoff upf-check ir-sum
+.PHONY: handoff handoff-upf upf-check ir-sum
 
-handoff:
+# The RTL's power intent with the clamps and their enable named as the final
+# top database has them. A UPF-aware tool then finds the existing isolation
+# cells and inserts none of its own.
+handoff-upf:
+	$(call require,handoff-upf,$(UPF) $(top)/6_final.odb)
+	openroad -python -exit -threads $(HANDOFF_THREADS) scripts/handoff_upf.py -- $(UPF) --odb $(top)/6_final.odb \
+	  --signal $(ISOLATION_SIGNAL) --out $(handoff_upf)
+
+handoff: handoff-upf
 	$(call require,handoff,$(slice_handoff_inputs) $(top_handoff_inputs) $(handoff_sdc) $(UPF) \
 	  $(gds_lefs) $(gds_cells) /opt/signoff/sdc.tcl)
 	@rm -rf $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc upf scan logs MANIFEST)
@@ -58,7 +68,7 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)/sdc/periyar_slice $(HANDOFF_DIR)/sdc/periyar_top
 	cp $(slice_sdc) $(HANDOFF_DIR)/sdc/periyar_slice/
 	cp $(top_sdc) $(HANDOFF_DIR)/sdc/periyar_top/
-	cp $(UPF) $(HANDOFF_DIR)/upf/
+	cp $(handoff_upf) $(HANDOFF_DIR)/upf/periyar_top.upf
 
 	@# every file must be there and hold something
 	$(call require,handoff,$(addprefix $(HANDOFF_DIR)/,gds/periyar_slice.gds gds/periyar_top.gds \
@@ -75,15 +85,17 @@ handoff:
 	    echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64) $${file#./}"; done; } > MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
 
-# power intent against the final netlists and grids
+# hand-off power intent against the final netlists and grids
+UPF_CHECKED ?= $(handoff_upf)
 UPF_CHECK_ARGS = --top-odb $(top)/6_final.odb --top-netlist $(top)/6_final.v \
-  --slice-odb $(slice)/6_final.odb --slice-netlist $(slice)/6_final.v --rtl $(wildcard rtl/top/*.sv) \
+  --slice-odb $(slice)/6_final.odb --slice-netlist $(slice)/6_final.v \
   --liberty '$(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*' \
-  --enable clamp_enable_reg/QN=0 --hold test_mode=0 scan_en=0 --test-open test_mode=1
+  --closed-by clamp_enable_reg/QN=0 u_clk_reset_sync.second_stage_reg/QN=1 \
+  --hold test_mode=0 scan_en=0 --test-open test_mode=1
 
-upf-check:
-	$(call require,upf-check,$(UPF) $(top)/6_final.odb $(top)/6_final.v $(slice)/6_final.odb $(slice)/6_final.v)
-	openroad -python -exit -threads $(HANDOFF_THREADS) scripts/upf_check.py -- $(UPF) $(UPF_CHECK_ARGS)
+upf-check: handoff-upf
+	$(call require,upf-check,$(UPF_CHECKED) $(top)/6_final.odb $(top)/6_final.v $(slice)/6_final.odb $(slice)/6_final.v)
+	openroad -python -exit -threads $(HANDOFF_THREADS) scripts/upf_check.py -- $(UPF_CHECKED) $(UPF_CHECK_ARGS)
 
 # IR drops of both levels summed along the path from a bump to a slice cell
 IR_SLICE_RUN ?= build/signoff/periyar_slice

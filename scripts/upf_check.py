@@ -40,7 +40,8 @@ COMMANDS = {
     "create_pst": ({"-supplies": 1}, 1),
     "add_pst_state": ({"-pst": 1, "-state": 1}, 1),
     "set_isolation": ({"-domain": 1, "-applies_to": 1, "-location": 1, "-isolation_supply": 1,
-                       "-clamp_value": 1, "-isolation_signal": 1, "-isolation_sense": 1, "-elements": 1}, 1),
+                       "-clamp_value": 1, "-isolation_signal": 1, "-isolation_sense": 1, "-elements": 1,
+                       "-instance": 1}, 1),
 }
 RETENTION = {"set_retention", "set_retention_control", "set_retention_elements", "map_retention_cell"}
 
@@ -565,16 +566,17 @@ def read_netlist(path):
     except OSError as error:
         stop(f"cannot read {path}: {error}")
     modules = re.findall(r"^\s*module\s+(\w+)", text, re.MULTILINE)
+    nets = {net.strip().replace("\\", "") for net in re.findall(r"\.\w+\(\s*(\\\S+\s|[^()\s]+)\s*\)", text)}
     found = {}
     for master, name in re.findall(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(",
                                    text, re.MULTILINE):
         if master not in ("module", "input", "output", "wire", "inout"):
             found[name.replace("\\", "")] = master
-    return modules, found
+    return modules, found, nets
 
 
 def netlist_checks(design, netlist, level):
-    modules, instances = netlist
+    modules, instances, _ = netlist
     check(modules == [level], f"{level}: the final netlist holds the one module {level} ({modules})")
     missing = [inst.getName() for inst in design.block.getInsts()
                if design.kind(inst) != "physical"
@@ -599,7 +601,7 @@ def supply_checks(design, intent, level, expected_ports):
     return supplies
 
 
-def top_checks(design, intent, off_nets, netlist, rtl, control, holds, test_open):
+def top_checks(design, intent, off_nets, netlist, closers, holds, test_open):
     block = design.block
     functions = {}
     for name, supply_set in intent["sets"].items():
@@ -669,12 +671,31 @@ def top_checks(design, intent, off_nets, netlist, rtl, control, holds, test_open
         strategies = [rule for rule in intent["isolation"] if rule.get("-domain") == name]
         check(len(strategies) == 1, f"{name} can be off and has one isolation strategy ({len(strategies)})")
         for rule in strategies:
-            isolation_checks(design, intent, rule, domain, off_nets, rtl, control, holds, test_open)
+            isolation_checks(design, intent, rule, domain, off_nets, netlist, closers, holds, test_open)
     for rule in intent["isolation"]:
         check(rule.get("-domain") in intent["domains"], f"{rule['name']} names a domain ({rule.get('-domain')})")
 
 
-def isolation_checks(design, intent, rule, domain, off_nets, rtl, control, holds, test_open):
+def buffered_from(design, net_name, signal, limit=64):
+    """The number of buffers between the signal and a net, or None when the
+    net is not the signal or a buffered copy of it."""
+    for depth in range(limit):
+        if net_name == signal:
+            return depth
+        term = design.driver(net_name)
+        if term is None or design.kind(term.getInst()) != "logic":
+            return None
+        inputs = [pin for pin in signal_terms(term.getInst(), "INPUT") if pin.getNet() is not None]
+        code, names = design.function(term.getInst(), term.getMTerm().getName())
+        if len(inputs) != 1 or code is None or len(names) != 1:
+            return None
+        if evaluate(code, names, {names[0]: 0}) != 0 or evaluate(code, names, {names[0]: 1}) != 1:
+            return None
+        net_name = inputs[0].getNet().getName()
+    return None
+
+
+def isolation_checks(design, intent, rule, domain, off_nets, netlist, closers, holds, test_open):
     name = rule["name"]
     block = design.block
     check(rule.get("-applies_to") in ("outputs", "both"), f"{name} applies to the outputs")
@@ -683,38 +704,83 @@ def isolation_checks(design, intent, rule, domain, off_nets, rtl, control, holds
     check(supply_set.get("power") not in off_nets and supply_set.get("power") is not None,
           f"{name}: its supply {rule.get('-isolation_supply')} is never off")
     check(rule.get("-clamp_value") in ("0", "1"), f"{name} clamps to {rule.get('-clamp_value')}")
+    clamp = int(rule.get("-clamp_value", "0")) if rule.get("-clamp_value") in ("0", "1") else 0
     signal = rule.get("-isolation_signal")
     sense = rule.get("-isolation_sense", "high")
-    clamp = int(rule.get("-clamp_value", "0")) if rule.get("-clamp_value") in ("0", "1") else None
+    check(sense in ("high", "low"), f"{name}: isolation sense {sense}")
+    asserted = int(sense == "high")
+    released = 1 - asserted
 
-    # the enable is a signal of the design top, wired to one clamp per element,
-    # whose gates set the clamp value: AND with the released enable gives 0
-    declared = re.search(rf"\blogic\b[^;]*\b{re.escape(signal or '-')}\b\s*;", rtl)
-    check(declared is not None, f"{name}: {signal} is declared in the design top's RTL")
-    wired = re.findall(rf"^\s*(\w+)\s+\w+\s*\((?:(?!\);).)*?\.\w+\(\s*{re.escape(signal or '-')}\s*\)",
-                       rtl, re.MULTILINE | re.DOTALL)
-    modules = sorted({module for module in wired if wired.count(module) == len(domain["elements"])})
-    check(len(modules) == 1, f"{name}: {signal} enables one clamp module per element ({', '.join(modules)})")
-    values = set()
-    for module in modules:
-        body = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule", rtl, re.DOTALL)
-        outputs = re.findall(r"\boutput\s+logic\s*(?:\[[^]]*\])?\s*(\w+)", body.group(1) if body else "")
-        for output in outputs:
-            assign = re.search(rf"\bassign\s+{output}\s*=([^;]*);", body.group(1))
-            text = assign.group(1) if assign else ""
-            values.add(0 if "&" in text and "|" not in text else 1 if "|" in text and "&" not in text else None)
-    check(values == {clamp}, f"{name}: every output of {', '.join(modules)} is held at {sorted(values, key=str)} "
-                             f"while enabled, the strategy's clamp value {clamp}")
-
-    # netlist: the enable as the flat netlist keeps it, asserted and released
-    pin_name, asserted = control
-    inst_name, term_name = pin_name.rsplit("/", 1)
-    inst = block.findInst(inst_name)
-    term = inst.findITerm(term_name) if inst else None
-    if term is None or term.getNet() is None:
-        check(False, f"{name}: the enable's register pin {pin_name} is in the database")
+    # the enable net as the final netlist has it
+    signal_net = block.findNet(signal) if signal else None
+    check(signal_net is not None, f"{name}: the isolation signal {signal} is a net of the database")
+    check(signal in netlist[2], f"{name}: {signal} is a net of the final netlist")
+    if signal_net is None:
         return
-    control_net = term.getNet().getName()
+
+    outputs = {}
+    for element in domain["elements"]:
+        if block.findInst(element) is None:
+            continue
+        for out in signal_terms(block.findInst(element), "OUTPUT"):
+            if out.getNet() is not None:
+                outputs[f"{element}/{out.getMTerm().getName()}"] = out.getNet().getName()
+            else:
+                print(f"note  {name}: {element}/{out.getMTerm().getName()} drives nothing")
+
+    # the clamps that the strategy names, each with the slice output it isolates
+    pairs = re.findall(r"\{\s*(\S+)\s+(\S+)\s*\}", rule.get("-instance", ""))
+    check(bool(pairs), f"{name} names its clamp instances ({len(pairs)} in -instance)")
+    named = {}
+    wrong = []
+    depths = {}
+    for cell, port in pairs:
+        inst = block.findInst(cell)
+        if inst is None:
+            wrong.append(f"{cell} is not in the database")
+            continue
+        named[cell] = port
+        if netlist[1].get(cell) != inst.getMaster().getName():
+            wrong.append(f"{cell} is not a {inst.getMaster().getName()} in the final netlist")
+        if port not in outputs:
+            wrong.append(f"{port} is not a connected output of {' '.join(domain['elements'])}")
+            continue
+        inputs = [term.getNet().getName() for term in signal_terms(inst, "INPUT") if term.getNet() is not None]
+        if outputs[port] not in inputs:
+            wrong.append(f"{cell} does not take {port}")
+            continue
+        others = [net for net in inputs if net != outputs[port]]
+        depth = buffered_from(design, others[0], signal) if len(others) == 1 else None
+        if depth is None:
+            wrong.append(f"the enable pin of {cell} is on {', '.join(others) or 'nothing'}, not {signal} or a buffer of it")
+            continue
+        depths[depth] = depths.get(depth, 0) + 1
+    check(not wrong, f"{name}: each of the {len(pairs)} named clamps stands in the database and the final netlist, "
+                     f"takes its slice output and has its other input on {signal}, directly or through buffers "
+                     f"({len(wrong)} do not: {'; '.join(wrong[:3])})")
+    if depths:
+        print(f"note  {name}: {signal} reaches the clamps "
+              f"{', '.join(f'{count} through {depth} buffers' for depth, count in sorted(depths.items()))}")
+    listed = {}
+    for cell, port in pairs:
+        listed.setdefault(port, []).append(cell)
+    unnamed = [port for port in outputs if port not in listed]
+    twice = [port for port, cells in listed.items() if len(cells) > 1]
+    check(not unnamed and not twice and len(named) == len(pairs),
+          f"{name}: each of the {len(outputs)} connected slice outputs is named with one clamp of its own "
+          f"({len(unnamed)} unnamed: {', '.join(unnamed[:3])}; {len(twice)} named twice: {', '.join(twice[:3])})")
+
+    # nothing else reads a slice output
+    shared = []
+    for port, net_name in outputs.items():
+        net = block.findNet(net_name)
+        loads = [term.getInst().getName() for term in net.getITerms() if term.getIoType() == "INPUT"]
+        if loads != listed.get(port, [None])[:1] or net.getBTerms():
+            shared.append(f"{port} reaches {', '.join(loads) or 'no cell'}"
+                          f"{' and a port' if net.getBTerms() else ''}")
+    check(not shared, f"{name}: every slice output reaches the top only through its named clamp "
+                      f"({len(shared)} do not: {'; '.join(shared[:3])})")
+
     fixed = {}
     for hold in holds:
         port, value = hold.split("=")
@@ -722,77 +788,82 @@ def isolation_checks(design, intent, rule, domain, off_nets, rtl, control, holds
         check(net is not None, f"{name}: {port} is a port of the top")
         if net is not None:
             fixed[net.getName()] = int(value)
-    released_value = int(not asserted)
-    print(f"note  {name}: {signal} {sense} is {pin_name} = {asserted} with {' '.join(holds)}")
 
-    outputs = []
-    for element in domain["elements"]:
-        for out in signal_terms(block.findInst(element), "OUTPUT"):
-            if out.getNet() is not None:
-                outputs.append(out.getNet().getName())
-            else:
-                print(f"note  {name}: {element}/{out.getMTerm().getName()} drives nothing")
-    isolated_fixed = {**fixed, control_net: asserted}
+    # what drives the enable: each closing pin alone asserts it
+    closing = {}
+    for setting in closers:
+        pin_name, value = setting.rsplit("=", 1)
+        inst_name, term_name = pin_name.rsplit("/", 1)
+        inst = block.findInst(inst_name) or block.findInst(inst_name.replace(".", "\\."))
+        term = inst.findITerm(term_name) if inst else None
+        if term is None or term.getNet() is None:
+            check(False, f"{name}: the closing pin {pin_name} is in the database")
+            continue
+        closing[term.getNet().getName()] = int(value)
+        values = simulate(design, {**fixed, term.getNet().getName(): int(value)})
+        check(values.get(signal) == asserted,
+              f"{name}: {pin_name} = {value} alone puts {signal} at {asserted}, isolation on "
+              f"({values.get(signal, 'unknown')} with {' '.join(holds)})")
+
+    # With the enable asserted, no register, block or port may follow the
+    # slice outputs. Synthesis shares gates among the four slices' RTL clamps,
+    # so this is judged where the outputs are observed, not at the clamps.
+    sources = list(outputs.values())
+    isolated_fixed = {**fixed, signal: asserted}
     isolated = simulate(design, isolated_fixed)
-    reached, stopped = spread(design, isolated, outputs)
-    check(bool(stopped), f"{name}: {len(stopped)} cells end the dependence on the slice outputs while the enable is asserted")
-
-    # Synthesis may share one gate among the four slices' clamps, or move it
-    # past a multiplexer, so the clamp is judged where it is observed: no
-    # register, block or port may follow the slice outputs while it is on.
-    points = observed(design, outputs)
-    influenced = fanout(design, set(outputs))
-    wide, wrong = [], []
+    reached, stopped = spread(design, isolated, sources)
+    check(sorted(stopped) == sorted(named),
+          f"{name}: the dependence on the slice outputs ends at exactly the named clamps while {signal} is {asserted} "
+          f"({len(stopped)} cells end it, {len(set(stopped) - set(named))} of them unnamed)")
+    points = observed(design, sources)
+    influenced = fanout(design, set(sources))
+    wide, follow = [], []
     for point in sorted(points):
-        alike = clamped_alike(design, point, {**isolated, **isolated_fixed}, set(outputs), influenced, clamp or 0)
+        alike = clamped_alike(design, point, {**isolated, **isolated_fixed}, set(sources), influenced, clamp)
         if alike is None:
             wide.append(point)
         elif not alike:
-            wrong.append(point)
-    check(not wrong and not wide,
+            follow.append(point)
+    check(not follow and not wide,
           f"{name}: none of the {len(points)} register, block and port inputs that the outputs reach follows them "
-          f"while the enable is asserted ({len(wrong)} do: {', '.join(wrong[:3])}; "
+          f"while the enable is asserted ({len(follow)} do: {', '.join(follow[:3])}; "
           f"{len(wide)} cones too wide to judge: {', '.join(wide[:3])})")
 
-    ahead = sorted({design.driver(net).getInst().getName() for net in reached - set(outputs)})
-    kinds = {}
-    for cell in ahead:
-        master = block.findInst(cell).getMaster().getName()
-        kinds[master] = kinds.get(master, 0) + 1
+    ahead = sorted({design.driver(net).getInst().getName() for net in reached - set(sources)})
     check(not ahead, f"{name}: no always-on cell passes a slice output on before its clamp "
-                     f"({len(ahead)} cells: {', '.join(f'{count} {master}' for master, count in sorted(kinds.items()))}; "
-                     f"{', '.join(ahead[:3])})")
+                     f"({len(ahead)} cells: {', '.join(ahead[:3])})")
 
     def shut_under(values):
-        """clamp cells whose slice output does not pass under these net values"""
-        passed, _ = spread(design, simulate(design, values), outputs)
-        return [cell for cell, pin in stopped.items()
-                if block.findInst(cell).findITerm(pin).getNet().getName() not in passed]
+        """named clamps whose slice output does not pass under these net values"""
+        passed, _ = spread(design, simulate(design, values), sources)
+        return [cell for cell in named if not any(term.getNet() is not None and term.getNet().getName() in passed
+                                                  for term in signal_terms(block.findInst(cell), "OUTPUT"))]
 
-    # released, the same cells pass the slice outputs
-    shut = shut_under({**fixed, control_net: released_value})
-    check(not shut, f"{name}: released, every clamp cell passes its slice output ({shut[:4]})")
+    # released, every clamp passes its slice output
+    shut = shut_under({**fixed, signal: released})
+    check(not shut, f"{name}: with {signal} at {released}, every named clamp passes its slice output "
+                    f"({len(shut)} do not: {', '.join(shut[:4])})")
 
-    # In test, both rails are on and the clamps are open whatever the
-    # sequencer's register holds, so that the slices' chains reach the scan
-    # ports: with the enable register asserted and the test setting applied,
-    # the same cells pass the slice outputs.
+    # In test both rails are on and the clamps open whatever the sequencer
+    # and the reset hold, so that the slices' chains reach the scan ports.
     for setting in test_open:
         port, value = setting.split("=")
         net = block.findBTerm(port).getNet() if block.findBTerm(port) else None
         check(net is not None, f"{name}: {port} is a port of the top")
         if net is None:
             continue
-        shut = shut_under({**fixed, net.getName(): int(value), control_net: asserted})
-        check(not shut, f"{name}: with {setting} and the enable register asserted, every clamp cell passes its "
-                        f"slice output ({len(shut)} do not: {', '.join(shut[:4])})")
+        values = {**fixed, **closing, net.getName(): int(value)}
+        opened = simulate(design, values).get(signal)
+        shut = shut_under(values)
+        check(opened == released and not shut,
+              f"{name}: with {setting} and every closing pin asserted, {signal} is {opened} and every named clamp "
+              f"passes its slice output ({len(shut)} do not: {', '.join(shut[:4])})")
 
     supply_power = supply_set.get("power")
-    wrong_supply = [cell for cell in set(stopped) | set(ahead) if power_net(block.findInst(cell), "POWER") != supply_power]
-    check(not wrong_supply, f"{name}: every clamp cell, and every cell ahead of one, is powered from "
-                            f"{supply_power} ({wrong_supply[:4]})")
+    wrong_supply = [cell for cell in named if power_net(block.findInst(cell), "POWER") != supply_power]
+    check(not wrong_supply, f"{name}: every named clamp is powered from {supply_power} ({wrong_supply[:4]})")
     masters = {}
-    for cell in stopped:
+    for cell in named:
         master = block.findInst(cell).getMaster().getName()
         masters[master] = masters.get(master, 0) + 1
     print(f"note  {name}: clamp cells {', '.join(f'{count} {master}' for master, count in sorted(masters.items()))}")
@@ -836,15 +907,13 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--slice-odb", required=True)
     parser.add_argument("--slice-netlist", required=True)
-    parser.add_argument("--rtl", required=True, nargs="+",
-                        help="the top's RTL, where the isolation signal is declared and the clamps are written")
     parser.add_argument("--liberty", required=True, nargs="+")
-    parser.add_argument("--enable", required=True,
-                        help="PIN=VALUE: the register pin of the flat netlist that holds the isolation signal, "
-                             "and its value while isolation is on")
+    parser.add_argument("--closed-by", required=True, nargs="+",
+                        help="PIN=VALUE: a cell pin of the flat netlist that closes the clamps alone at this value "
+                             "(the sequencer's register, the core reset)")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in the functional modes")
     parser.add_argument("--test-open", nargs="*", default=[],
-                        help="PORT=VALUE that opens the clamps whatever the enable register holds (test mode)")
+                        help="PORT=VALUE that opens the clamps whatever the closing pins hold (test mode)")
     options = parser.parse_args(arguments)
 
     libraries = [path for pattern in options.liberty for path in sorted(glob.glob(pattern))]
@@ -852,13 +921,6 @@ def main():
         stop(f"no Liberty file in {options.liberty}")
     intent = read_upf(options.upf)
     off_nets = upf_checks(intent)
-    rtl = ""
-    for path in options.rtl:
-        try:
-            rtl += open(path).read() + "\n"
-        except OSError as error:
-            stop(f"cannot read {path}: {error}")
-    pin, value = options.enable.rsplit("=", 1)
 
     for path in (options.top_odb, options.slice_odb):
         try:
@@ -868,7 +930,7 @@ def main():
     top = Design(options.top_odb, libraries)
     top_netlist = read_netlist(options.top_netlist)
     netlist_checks(top, top_netlist, "periyar_top")
-    top_checks(top, intent, off_nets, top_netlist, rtl, (pin, int(value)), options.hold, options.test_open)
+    top_checks(top, intent, off_nets, top_netlist, options.closed_by, options.hold, options.test_open)
     retention_checks(top, "periyar_top")
 
     part = Design(options.slice_odb, libraries)

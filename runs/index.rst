@@ -168,6 +168,9 @@ top-route-17           50d4e34      top         ECO,       +9.8        0       +
                                                 rounds                                     (317.0 ps)
                                                 (clean
                                                 make)
+top-h2                 71501bf      top         routed,    -313.4      not     not run     UPF check 0   clamps-power-up.rst
+                                                no ECO     (place)     run                 failed
+                       (scratch)
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -256,4 +259,6 @@ release-slice-2        50d4e34      slice       SIGNOFF PASS, 29 passed, --relea
 release-top-2          cf4ced0      top         SIGNOFF PASS, 30 passed, --release with its own --out       release-1.0.rst
                                                 (runs top-route-17 and slice-final-5); record passes 16
                                                 items against the clean run's runs/signoff.csv
+mutants-6              71501bf      top         --only mutants: both bars pass, the clamp enable's mutant    clamps-power-up.rst
+                                                caught; lock, design, bench pass (16 of 16 runs)
 =====================  ===========  ==========  ==========================================================  ==============

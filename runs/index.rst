@@ -10,7 +10,8 @@ the SRAMs' abstract, typical-only views are estimates. The slice's global
 route had no overflow. Routed runs are timed with parasitics extracted from
 their wires; their DRC and LVS are in the sign-off runs below.
 
-=====================  ===========  ==========  =========  ==========  ======  ==========  ============  =================Run                    Commit       Level       Stage      WNS (ps)    TNS     Hold        Cell area     Record
+=====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
+Run                    Commit       Level       Stage      WNS (ps)    TNS     Hold        Cell area     Record
                                                                        (ns)                (um2)
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 heap-synth             uncommitted  topk_heap   synthesis  +16.1       0       not run     4,970 incl.   heap-level-path.rst
@@ -171,14 +172,17 @@ top-place-lockup       b532659      top         placement  +89.7       0       n
                                                                                            and 2,134
 top-pdn-1              uncommitted  top         power      not run     not     not run     grid stage    top-ir-bumps.rst
                                                 grid                   run                 failed on an
-                                                                                           empty sources
-                                                                                           file
+                                                                                           empty
+                                                                                           sources file
 top-pdn-2              28e5e8b      top         power      not run     not     not run     6 um kept,    top-ir-bumps.rst
                                                 grid                   run                 VSS 1.91%
                                                                                            at cells
 top-place-3            28e5e8b      top         placement  +76.1       0       not run     89% design    top-ir-bumps.rst
                                                                                            area, on the
                                                                                            new grid
+top-h2                 71501bf      top         routed,    -313.4      not     not run     UPF check 0   clamps-power-up.rst
+                                                no ECO     (place)     run                 failed
+                       (scratch)
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:
@@ -267,4 +271,6 @@ release-slice-2        50d4e34      slice       SIGNOFF PASS, 29 passed, --relea
 release-top-2          cf4ced0      top         SIGNOFF PASS, 30 passed, --release with its own --out       release-1.0.rst
                                                 (runs top-route-17 and slice-final-5); record passes 16
                                                 items against the clean run's runs/signoff.csv
+mutants-6              71501bf      top         --only mutants: both bars pass, the clamp enable's mutant    clamps-power-up.rst
+                                                caught; lock, design, bench pass (16 of 16 runs)
 =====================  ===========  ==========  ==========================================================  ==============

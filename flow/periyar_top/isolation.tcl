@@ -9,53 +9,27 @@
 set block [ord::get_db_block]
 set iso_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set iso_width [$iso_master getWidth]
-set clamp_register [$block findInst clamp_enable_reg]
-if {$clamp_register eq "NULL"} {
-  error "no clamp_enable_reg to take the pass signal from"
-}
-set closed_net [[$clamp_register findITerm QN] getNet]
 
-# The RTL's clamps pass while the enable register is clear or test_mode is
-# high (scan opens the clamps). Synthesis built that pass term as one OR gate
-# of the register's QN and test_mode, through buffers; the isolation cells
-# take the same gate's output, so that in test the slices' outputs, their
-# scan chains among them, pass the clamps as they do in the RTL.
-proc from_port {net port} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return 1
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
+# The RTL's clamps close while the sequencer's enable or the core reset is
+# asserted, unless test_mode is high (scan opens the clamps). periyar_top
+# keeps that term as the net slice_clamp_enable, and every isolation gate
+# takes its inverse, so that in test the slices' outputs, their scan chains
+# among them, pass the gates as they pass the RTL's clamps.
+set enable_net [$block findNet slice_clamp_enable]
+if {$enable_net eq "NULL"} {
+  error "no net slice_clamp_enable to take the clamps' enable from"
 }
-set pass_net ""
-foreach iterm [$closed_net getITerms] {
-  set gate [$iterm getInst]
-  if {![string match OR2x* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set other [[$gate findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet]
-  if {$other ne "NULL" && [from_port $other test_mode]} {
-    set pass_net [[$gate findITerm Y] getNet]
-    puts "isolation pass term: [$gate getName] ([[$gate getMaster] getName]), net [$pass_net getName]"
-    break
-  }
-}
-if {$pass_net eq ""} {
-  error "no OR gate of clamp_enable_reg/QN and test_mode to take the pass term from"
-}
+
+# The gates' pass term is a net of its own, named slice_clamp_pass, behind one
+# inverter. Synthesis drives slice_clamp_enable through buffers, and the
+# resizer's buffer removal gives the merged net the name of the buffer's
+# input, which took the kept name off it in a trial placement. A net driven
+# by an inverter keeps its name, since repair buffers only go after it.
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx3_ASAP7_75t_L] iso_pass_inverter]
+set pass_net [odb::dbNet_create $block slice_clamp_pass]
+[$inverter findITerm A] connect $enable_net
+[$inverter findITerm Y] connect $pass_net
+puts "isolation pass term: net [$pass_net getName] from [$enable_net getName] through [$inverter getName]"
 
 # rows and their occupied spans
 set row_spans {}

@@ -88,6 +88,9 @@ module periyar_top (
   logic          clamp_enable;
   logic          slice_reset_n;
   logic          clock_enable;
+  // The floorplan's isolation gates at the slice pins take this net by name,
+  // so it carries the keep attribute through synthesis.
+  (* keep *)
   logic          slice_clamp_enable;
   logic          slice_rst_n;
   logic [3:0]    slice_clk;

@@ -83,7 +83,7 @@ define run_stage
 endef
 
 .PHONY: place synth-slice floorplan-slice pdn-slice scan-slice place-slice abstract-slice ir-slice \
-  synth-top floorplan-top pdn-top scan-top place-top ci-flow check-floorplan early-slice clean-flow FORCE
+  synth-top floorplan-top pdn-top scan-top place-top ci-flow check-floorplan compare-builds early-slice clean-flow FORCE
 FORCE:
 
 $(kit): $(kit_files) FORCE
@@ -189,6 +189,10 @@ ci-flow: $(slice)/5_place.odb
 	@! grep -E "^\[(WARNING|ERROR) STA-" $(slice)/logs/place.log | grep -iE "not found|no valid objects"
 	@! grep -vE "^$$" $(slice)/reports/check_setup.txt
 	openroad -python -exit scripts/check_floorplan.py -- periyar_slice $(slice)
+
+# every stage's output of another build folder against this one's
+compare-builds:
+	python3 scripts/compare_builds.py build $(OTHER_BUILD)
 
 early-slice: $(slice)/5_place.odb
 	signoff run signoff/periyar_slice.toml --early $(slice)/5_place.odb

@@ -318,3 +318,107 @@ the edge channels and the top's clock trees gained delay chains.
        first (+27.1 ps at SS in run top-route-14; +19.2 ps in run
        top-route-16, signed off by signoff-top-14).
      - The top's routed timing at SS on every tile and NIC output.
+
+Hand-off review of release 1.0
+-------------------------------
+
+Release 1.0 was read as a chip integration team reads a hand-off (the
+requirements, the plan, the constraints, the flow, the run records and the
+documents), with nothing run. The plan's clocking, power sequencer, power
+and build paragraphs were changed as below, and the changed plan was read
+once more against the requirements (H6 to H9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - High
+     - Sign-off's IR fed the top along its whole M9 straps, not at the
+       50 um bumps. The flow's own bump-fed estimate gave ``VSS`` 3.19% at
+       the top's cells with 6 um of M9 a net, over the 2.1% share, and the
+       grid script kept its widest width without failing when none met
+       the share.
+     - The top's sign-off configuration feeds each net at its bump
+       crossings (a generated include, checked by the grid stage against
+       its own). The grid stage sizes M8 and M9 from a bump-fed figure,
+       reports the width it keeps and fails when none meets the share.
+       Three faults of the grid were mended (a lopsided M9 pattern, a
+       halo that kept the spine's straps off its east rows, and spine and
+       slice ``VSS`` straps left apart on M8): ``VSS`` at the cells fell
+       from 3.27% to 1.91% in the grid stage's estimate.
+     - Grid stage estimate (record ``top-ir-bumps.rst``); top sign-off IR
+       and the IR sum of both levels.
+   * - H2
+     - High
+     - The UPF named an isolation signal that the flattened netlist does
+       not have, and ``make handoff`` shipped the RTL's UPF. The clamp
+       enable took the core reset synchronously, so from ``VDD``
+       power-up until the first ``clk`` edge the clamps were unknown.
+     - The clamp enable is also asserted while the synchronized core
+       reset is, which asserts asynchronously, and keeps its name
+       (``slice_clamp_enable``) through synthesis. The floorplan stage
+       finds it by name. A hand-off UPF is written from the final
+       database and names the 360 clamps and their enable net.
+     - ``make upf-check`` on the hand-off UPF; the power cycle's power-up
+       case, which fails on the 1.0 enable (record
+       ``clamps-power-up.rst``).
+   * - H3
+     - High
+     - From an equal placement the top's tree stage wrote a different
+       database, and a clean rebuild wrote a different placement. The
+       released GDS was one draw of several.
+     - ``optimize_mirroring`` was traced as the step that depends on the
+       session rather than its input, and now runs in a fresh session.
+       Every stamp lists the files its stage reads.
+     - Two builds from one commit compared stage by stage (records
+       ``top-rebuild.rst`` and the rebuild with the fixes).
+   * - H4
+     - Medium
+     - ``clk`` and ``axi_clk`` were ideal and coincident at their pins,
+       with 8 ps of hold uncertainty between them, while the top's hold
+       was +5.0 ps at FF on ``clk`` into the AXI registers.
+     - A 30 ps pin-to-pin budget is in every transfer between the two
+       clocks (65 ps setup, 38 ps hold, both directions) and in the
+       integration guide. The ``axi_clk`` tree is balanced to ``clk`` at
+       FF, and the shift-only ECO round is gone.
+     - Top sign-off timing in every mode at SS and FF; flat timing.
+   * - H5
+     - Medium
+     - Top chain 16 held 4,097 flops against 3,016 in a slice chain, 36%
+       more tester time per load.
+     - Two chains of 2,134 flops, the second passing from ``clk`` to
+       ``axi_clk`` registers through a lockup latch.
+     - Scan flush of the top; plan targets; floorplan check (record
+       ``top-scan-lockup.rst``).
+   * - H6
+     - High
+     - With the budget in, hold from ``clk`` into the AXI registers goes
+       from +5.0 ps to about -25 ps at FF, and the plan named no repair.
+     - The ``axi_clk`` tree follows ``clk`` at FF, and every repair works
+       with the 38 ps.
+     - Top sign-off hold at FF in ``func`` and ``slices_off``.
+   * - H7
+     - Medium
+     - An inter-clock value of 30 ps would replace the clocks' own
+       uncertainty in OpenSTA, leaving 30 ps of setup and hold.
+     - The constraints give the full 65 ps and 38 ps.
+     - Timing reports of one crossing path in each direction.
+   * - H8
+     - Medium
+     - The SPEF header and the GDS library dates carry the time of
+       writing, so no build repeats byte for byte.
+     - Both are written with a fixed date.
+     - The two-build comparison, SPEF and GDS included.
+   * - H9
+     - Medium
+     - The check that passed (1.58%) was not the share that the plan
+       defines (bump-fed, 3.19% estimated).
+     - As H1. The own script only sums the two levels at 1.25 times the
+       workload.
+     - Top sign-off IR; the IR sum.

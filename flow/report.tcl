@@ -22,6 +22,17 @@ report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -for
   > $out_dir/reports/final_${name}_hold_violators.txt
 puts [exec cat $report]
 
+# transfers between clk and axi_clk, with the uncertainty used
+if {[llength [get_clocks -quiet axi_clk]]} {
+  set crossing $out_dir/reports/final_${name}_crossing.txt
+  file delete $crossing
+  foreach {launch capture} {clk axi_clk axi_clk clk} {
+    foreach delay {max min} {
+      report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay -digits 1 >> $crossing
+    }
+  }
+}
+
 # register clock arrival
 # The top balances its boundary registers to these figures.
 set late {}

@@ -8,6 +8,7 @@ SLICE_SPEF_FF ?= $(slice)/6_final.spef
 SLICE_LIB_SS ?= $(slice)/periyar_slice_ss.lib
 SLICE_LIB_FF ?= $(slice)/periyar_slice_ff.lib
 TOP_FINAL_ODB ?= $(top)/6_final.odb
+TOP_SCAN_ODB ?= $(top)/4_scan.odb
 TOP_FINAL_V ?= $(top)/6_final.v
 TOP_SPEF_SS ?= $(top)/6_final.spef
 TOP_SPEF_FF ?= $(top)/6_final.spef
@@ -43,7 +44,7 @@ plan-targets:
 	@status=0; \
 	$(call plan_level,periyar_slice,$(SLICE_FINAL_ODB) $(SLICE_SPEF_SS) $(SLICE_SPEF_FF)); \
 	$(call plan_level,periyar_top,$(TOP_FINAL_ODB) $(TOP_SPEF_SS) $(TOP_SPEF_FF) \
-	  --block-lib-ss $(SLICE_LIB_SS) --block-lib-ff $(SLICE_LIB_FF) --slice-odb $(SLICE_FINAL_ODB) \
+	  --block-lib-ss $(SLICE_LIB_SS) --block-lib-ff $(SLICE_LIB_FF) --slice-odb $(SLICE_FINAL_ODB) --scan-odb $(TOP_SCAN_ODB) \
 	  --arrivals-ss $(STATICS_OUT)/flat_timing/arrivals_ss.txt --arrivals-ff $(STATICS_OUT)/flat_timing/arrivals_ff.txt); \
 	if [ $$status -eq 0 ]; then echo "plan targets PASS"; else echo "plan targets FAIL"; fi; \
 	exit $$status

@@ -73,6 +73,45 @@ def utilization(cells, slices):
     result(UTILIZATION_PCT[0] <= share <= UTILIZATION_PCT[1],
            f"utilization {share:.1f}% of the {where} ({um(width):.2f} x {um(height):.2f} um), "
            f"limit {UTILIZATION_PCT[0]:.0f} to {UTILIZATION_PCT[1]:.0f}%")
+    if slices:
+        spine_growth(arguments.scan_odb, cells, width, height)
+
+
+# Groups of the cells added after the scan stage, by the names that the
+# flow's steps give them.
+GROWTH_GROUPS = (
+    ("clock tree and delay chains", ("clkbuf_", "clkload", "cts_")),
+    ("hold buffers", ("hold",)),
+    ("ECO repeaters and far-load buffers", ("eco",)),
+    ("port buffers", ("input", "output")),
+    ("repair buffers and splits", ("place", "rebuffer", "split", "wire", "max_cap", "max_length")),
+)
+
+
+def spine_growth(scan_odb, cells, width, height):
+    scan_db = odb.dbDatabase.create()
+    odb.read_db(scan_db, scan_odb)
+    start = {inst.getName(): area(inst.getMaster()) for inst in scan_db.getChip().getBlock().getInsts()
+             if not inst.getMaster().isBlock() and inst.getMaster().getType() not in PHYSICAL_TYPES}
+    macros = sum(area(inst.getMaster()) for inst in block.getInsts()
+                 if inst.getMaster().isBlock() and inst.getMaster().getName() != "periyar_slice")
+    spine = width * height
+    print(f"note  {level}: spine utilization {100 * (sum(start.values()) + macros) / spine:.1f}% at the scan stage "
+          f"(synthesized cells with scan flops, clamps and SRAMs), against the specification's 53%")
+    growth = {name: 0.0 for name, _ in GROWTH_GROUPS}
+    growth["other added cells"] = 0.0
+    growth["resized cells"] = 0.0
+    for inst in cells:
+        name = inst.getName()
+        if name in start:
+            growth["resized cells"] += area(inst.getMaster()) - start[name]
+            continue
+        group = next((label for label, prefixes in GROWTH_GROUPS if name.startswith(prefixes)), "other added cells")
+        growth[group] += area(inst.getMaster())
+    removed = sum(value for name, value in start.items() if block.findInst(name) is None)
+    growth["removed cells"] = -removed
+    for label, value in growth.items():
+        print(f"note  {level}: growth from {label}: {100 * value / spine:+.1f} points")
 
 
 def slvt_share(cells):
@@ -438,6 +477,7 @@ parser.add_argument("--block-lib-ff", default="")
 parser.add_argument("--arrivals-ss", default="")
 parser.add_argument("--arrivals-ff", default="")
 parser.add_argument("--slice-odb", default="")
+parser.add_argument("--scan-odb", default="")
 arguments = parser.parse_args([word for word in sys.argv[1:] if word != "--"])
 level = arguments.level
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -447,7 +487,7 @@ block_libs = {"ss": arguments.block_lib_ss, "ff": arguments.block_lib_ff}
 
 inputs = [arguments.odb, *spefs.values(), sdc]
 if level == "periyar_top":
-    inputs += [*block_libs.values(), arguments.slice_odb]
+    inputs += [*block_libs.values(), arguments.slice_odb, arguments.scan_odb]
 missing = [path or "(not given)" for path in inputs if not path or not os.path.exists(path)]
 if missing:
     result(False, f"missing inputs{listed(missing)}")

@@ -438,20 +438,6 @@ of the same names and pins, or redo the views.
 Open items
 ----------
 
-``signoff/pending`` is empty: both levels pass sign-off, and the own
-checks, the acceptance power cycle and BIST, the UPF check, the IR sum and
-``make handoff`` pass on the release runs slice-final-5 and top-route-17
-(commit 50d4e34). These items stay open:
-
-==============================  ==============================================================  ==========================
-Item                            Figure                                                          Run
-==============================  ==============================================================  ==========================
-Top clock tree repeatability    The top's tree stage gave a different database from the same    top-route-16 (83add0b),
-                                placement in two runs; skew across the slice pins at SS was     top-route-17 (50d4e34)
-                                46.6 to 50.9 ps on one and 46.9 to 77.3 ps on the other,
-                                against 100 ps. Rebuilding the top may give other figures
-                                than the release's.
-SRAM views                      Typical-only views with a 10% derate; timing, power and IR      every run
-                                through an SRAM are estimates, and the GDS holds empty SRAM
-                                cells
-==============================  ==============================================================  ==========================
+The items that stay open, with their figures and runs, are listed in one
+place, the release note (document "Periyar-SAR release", section "What
+stays open").

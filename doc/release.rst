@@ -1,5 +1,5 @@
-Periyar-SAR release 1.0
-=======================
+Periyar-SAR release
+===================
 
 Version and commit
 ------------------
@@ -75,22 +75,49 @@ at each extraction corner, the SDC of every mode, the UPF) are written by
 ``make handoff`` into ``build/handoff`` from the databases that ``make``
 built; the document "Periyar-SAR chip integration" describes them.
 
+Changes after release 1.0
+-------------------------
+
+The commits after 1.0 carry the fixes of the hand-off review of release 1.0
+(document "Periyar-SAR design review", section "Hand-off review of release
+1.0"). They are not released: release 1.1 needs one clean ``make signoff``
+at one commit, ``signoff run --release`` at both levels and the acceptance
+runs on those databases, and none of these has run yet. Release 1.0 stays
+buildable from commit 50d4e34.
+
+=====  ======================================================================
+Item   Change at the top
+=====  ======================================================================
+H1     The grid stage sizes M8 and M9 from a bump-fed estimate and fails
+       when no width meets the 2.1% share. Sign-off's IR is fed at the bump
+       crossings. The IR sum of both levels is part of the own checks.
+H2     The clamps close as soon as the core reset asserts, with no clock
+       edge. ``make handoff`` writes a UPF that names the clamps and their
+       enable net as they stand in the final netlist.
+H3     The placement and tree stages repeat byte for byte (mirroring in a
+       fresh session), and every stamp lists the files its stage reads.
+H4     Every transfer between ``clk`` and ``axi_clk`` carries the chip's
+       30 ps pin budget; the ``axi_clk`` tree follows ``clk`` at FF.
+H5     Two top chains of 2,134 flops, joined across the two clocks by a
+       lockup latch.
+H8     SPEF and GDS are written with fixed dates.
+=====  ======================================================================
+
 What stays open
 ---------------
 
-``signoff/pending`` is empty. These items stay open with the release:
+This is the one list of open items; the README and the integration guide
+point here.
 
-- The top's scan chains hold 4,097 and 171 flops against 3,016 in each
-  slice chain, so the top sets the shift length; the specification keeps
-  ``clk`` and ``axi_clk`` flops on separate chains.
+- Release 1.1 is not made: the changes after 1.0 have not been through a
+  clean ``make signoff`` at one commit.
 - Every timing, power and IR figure through an SRAM rests on the SRAMs'
   typical-only views with a 10% derate, and is an estimate. The GDS holds
   an empty cell for each SRAM, so DRC and LVS say nothing of their insides.
 - The sign-off DRC ran the deck on a sample of windows (58 of 289 on the
-  slice, 259 of 1,295 on the top); the other windows were not checked.
-- The top's clock tree stage does not repeat byte for byte from the same
-  placement; the release figures are those of its own run. This and the
-  flow's other listed weaknesses are in the document "Periyar-SAR physical
-  flow", section "Known weaknesses".
+  slice, 259 of 1,295 on the top in release 1.0); the other windows were
+  not checked.
 - Mutants that survive the sign-off's mutant check are listed by its runs
-  (7 at the slice, 8 at the top); none was removed.
+  (7 at the slice, 8 at the top in release 1.0); none was removed.
+- The flow's known weaknesses are listed in the document "Periyar-SAR
+  physical flow", section "Known weaknesses".

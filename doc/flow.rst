@@ -435,31 +435,19 @@ Known weaknesses
 ----------------
 
 These were found by reading the flow and its runs, and are listed, not
-mended; none of them fails a check of release 1.0 (run record
-``release-1.0.rst``).
+mended.
 
-- The top's clock tree stage does not repeat exactly: at commit 50d4e34,
-  from a placement equal byte for byte to top-route-16's, the tree stage
-  wrote a different ``6_cts.odb``, and the routed and ECO databases
-  differ with it (runs top-route-16 and top-route-17). The slice repeats
-  byte for byte from synthesis to its ECO. The cause was not traced. The
-  skew across the slice pins at SS came out 46.6 to 50.9 ps on one tree and
-  46.9 to 77.3 ps on the other, against 100 ps.
-- The shift-mode misses of the ``axi_clk`` registers are mended at shallow
-  depth, by a last ECO round under the shift mode's constraints; the
-  ``axi_clk`` registers still stand about 68 ps after the mean of all
-  registers at FF. The deeper fix is to balance the ``axi_clk`` tree.
-- The last ECO round repairs under the shift mode only, so it does not see
-  func setup; the final report and sign-off judge func afterwards.
-- ``ECO_LAST_ROUND_SDC`` is ignored when ``ECO_ROUNDS`` is 1.
 - The parent OpenROAD session keeps its database loaded while the next ECO
-  round runs as a child session (memory).
-- The flow's hold margins are sourced in the ECO but set nothing there.
-- The repeater placement of ``flow/eco_moves.tcl`` walks all instances
-  for each net; the repeater and far-load moves share one procedure; the
-  ECO's net-pin scan is written twice; the far-load step parses a report.
-- The file of router markers before a round is named by the round it
-  precedes (``eco_drc…_before_round``).
-- The stamp of the top's clock tree stage does not list
-  ``flow/periyar_top/clock_sinks.tcl``, which the stage sources, so a
-  change to that file alone does not rerun the stage.
+  round runs as a child session, which doubles the stage's memory.
+- The repeater and far-load moves share one procedure
+  (``buffer_far_loads`` in ``flow/eco_moves.tcl``).
+- The far-load step takes the standard cells' slew limit as a setting
+  (``ECO_SLEW_LIMIT_PS``, 320 ps) rather than from the Liberty, since the
+  timer offers no limit by pin; the macros' pins are left to
+  ``repair_design``.
+- The ECO's repair works under the func constraints with ``scan_en`` free.
+  The shift mode's port timing, which counts from the mean of all
+  registers, is judged by sign-off only.
+- ``flow/mirror.tcl`` makes mirroring repeat by running it in a fresh
+  session. The step's dependence on the session was observed, not traced
+  into the tool's source.

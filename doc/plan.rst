@@ -410,7 +410,9 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice's synthesis (``build/periyar_slice/reports/synth_stat.txt``) gives
-71,679 standard cells besides the ten SRAMs, and 12,064 of them are flops.
+71,638 standard cells besides the ten SRAMs (71,648 with them), and 12,064 of
+them are flops, in run signoff-slice-11 (commit 50d4e34) and again in run
+rebuild-a (commit e3dfced).
 The floorplan script sizes the core from these figures and reports it in
 ``build/periyar_slice/reports/floorplan_size.txt``.
 

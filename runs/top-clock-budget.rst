@@ -1,0 +1,50 @@
+Clock pair budget at the top (runs top-budget-1 and rebuild-f1)
+===============================================================
+
+``clk`` and ``axi_clk`` were timed as ideal clocks with coincident edges,
+so every transfer between them carried only the clocks' own 8 ps of hold
+uncertainty. In release 1.0 hold from ``clk`` into the AXI registers was
++5.0 ps at FF, so a chip whose clock generator put the two pins more than
+about 5 ps apart would fail there. The ``axi_clk`` registers stood 16 ps
+after ``clk``'s on the mean at SS and 22 ps at FF (signoff-top-15), since
+the tree stage balanced the two trees at SS.
+
+Change
+------
+
+``constraints/periyar_top/clocks.sdc`` gives every transfer between the two
+clocks, in both directions, 65 ps of setup and 38 ps of hold uncertainty:
+the clocks' own 35 and 8 ps and the 30 ps budget of the pins. OpenSTA
+replaces a clock's own uncertainty with the inter-clock value, so the sums
+are written. The flow's own cross-clock hold margin (23 ps from
+``axi_clk`` into ``clk``) is covered by the 38 ps and was taken out. The
+``axi_clk`` delay chain now follows ``clk`` on the mean register arrival at
+FF (``BALANCE_CORNER``), at the tree stage, at global route and in the ECO's
+chain trim. The ECO's last round under the shift constraints was dropped;
+all three rounds repair under func with ``scan_en`` free.
+
+Run top-budget-1
+----------------
+
+Commit 63cbe53, with the slice views of run rebuild-a, on the grid and scan
+chains of release 1.0. Figures are the ECO's own, on extracted wires at SS
+and FF together:
+
+=============================  ===========  ===========  ==============
+Point                          Setup (ps)   Hold (ps)    Hold TNS (ps)
+=============================  ===========  ===========  ==============
+tree stage (global route)      +32.8        +5.00        0
+routed, before the ECO         +60.6        -9.6         -27.4
+after round 1                  +15.3        -33.7        -1,220.4
+after round 2                  +16.4        +4.97        0
+after round 3                  +16.4        +5.01        0
+=============================  ===========  ===========  ==============
+
+On the routed wires the ``axi_clk`` registers stood 14.3 ps before ``clk``'s
+at FF, and the ECO added one chain buffer (8.8 ps). Round 1 placed 285
+repeaters and 79 far-load buffers, and its route moved clock wires, so that
+hold fell to -33.7 ps; round 2 repaired it with 7 repeaters and 14 far-load
+buffers, and round 3 changed nothing. The tree stage needed 766 hold cells
+against 679 in run rebuild-a (8 ps between the clocks). The run's ``make``
+was stopped after the ECO, before its final stage, so sign-off did not
+judge it.

@@ -19,28 +19,29 @@ run slice-final-5 (commit 50d4e34). The routed top of run top-route-17
 (same commit) is in `runs/top_final.png`, and the placement pictures of the
 first full pass in `runs/slice_place.png` and `runs/top_place.png`.
 
-## Status: release 1.0, signed off
+## Status: release 1.0 signed off; later changes not yet released
 
-The design is **signed off** at both levels, and release 1.0 is made from
-commit **50d4e34** (release note `doc/release.rst`). Every figure in the
-table below comes from one `make signoff SIGNOFF_ARGS=--record` at that
-commit in a checkout whose build folder began empty: it ended with exit
-status 0 after 3 h 43 min, with **SIGNOFF PASS** on the slice (28 checks
-passed, run signoff-slice-11 on run slice-final-5) and on the top (29
-checks passed, run signoff-top-15 on run top-route-17), and every own check
-passing (record `runs/release-1.0.rst`). `signoff run --release` on the
-same databases gives **SIGNOFF PASS** at both levels (runs release-slice-2,
-29 passed, and release-top-2, 30 passed). Later commits change only
-records and documents.
+Release 1.0, made from commit **50d4e34**, is **signed off** at both
+levels (release note `doc/release.rst`). Every figure in the table below
+comes from one `make signoff SIGNOFF_ARGS=--record` at that commit in a
+checkout whose build folder began empty: it ended with exit status 0 after
+3 h 43 min, with **SIGNOFF PASS** on the slice (28 checks passed, run
+signoff-slice-11 on run slice-final-5) and on the top (29 checks passed,
+run signoff-top-15 on run top-route-17), and every own check passing
+(record `runs/release-1.0.rst`). `signoff run --release` on the same
+databases gives **SIGNOFF PASS** at both levels (runs release-slice-2, 29
+passed, and release-top-2, 30 passed).
 
-`signoff/pending` is empty: no item of the sign-off is open. What stays
-open beside it is listed in the release note: the top's scan chains (4,097
-and 171 flops against 3,016 in a slice chain, which the specification's
-rule of one clock a chain keeps apart, `runs/top-scan-balance.rst`), the
-estimates through the SRAMs' typical-only views, the sampled DRC windows,
-and the flow's known weaknesses (document "Periyar-SAR physical flow",
-section "Known weaknesses"), among them that the top's clock tree stage
-does not repeat byte for byte.
+The commits after 1.0 carry the fixes of the hand-off review of release 1.0
+(design review, section "Hand-off review of release 1.0"): IR judged from
+the bumps, a hand-off UPF and clamps that close on reset without a clock
+edge, a top that rebuilds byte for byte, the 30 ps pin budget between `clk`
+and `axi_clk`, and balanced top scan chains. They change the top's RTL,
+constraints and flow, so the README's figures describe release 1.0, not the
+head of the tree. STATUS_AFTER
+
+The items that stay open are listed in one place, the release note's
+section "What stays open".
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |

@@ -111,6 +111,21 @@ point here.
 
 - Release 1.1 is not made: the changes after 1.0 have not been through a
   clean ``make signoff`` at one commit.
+- On the top built with those changes (run rebuild-f1, commit 7b80db8),
+  sign-off misses hold in the shift mode at FF by 2.8 ps on one endpoint,
+  from ``s_axi_awaddr[11]`` into ``u_axi_regs.awaddr_q[9]``. The ECO rounds
+  repair under the func constraints only since the shift-only round was
+  dropped (record ``top-clock-budget.rst``).
+- Fed at the bumps, sign-off's IR reads 3.12% on ``VDD_SW`` and 3.29% on
+  ``VSS`` against 2.1% on rebuild-f1, at the one node at each slice's
+  centre on which the tool puts the slice's whole current. The grid stage's
+  bump-fed estimate gives 0.79% and 0.69% at the slice pins and 1.91% at
+  the top's cells (record ``top-ir-bumps.rst``). The IR sum of both levels
+  has not run on a bump-fed sign-off run. Both IR rows stand in
+  ``signoff/pending`` as faults of the tool.
+- In release 1.0 the top's scan chains (4,097 and 171 flops) and the
+  repeatability of the top's build were open too; both are changed after
+  1.0 (H5, H3) and stay unreleased.
 - Every timing, power and IR figure through an SRAM rests on the SRAMs'
   typical-only views with a 10% derate, and is an estimate. The GDS holds
   an empty cell for each SRAM, so DRC and LVS say nothing of their insides.

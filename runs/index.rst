@@ -183,6 +183,21 @@ top-place-3            28e5e8b      top         placement  +76.1       0       n
 top-h2                 71501bf      top         routed,    -313.4      not     not run     UPF check 0   clamps-power-up.rst
                                                 no ECO     (place)     run                 failed
                        (scratch)
+rebuild-a              e3dfced      top         placement  not read            not run     5_place       top-rebuild.rst
+                                                                                           e7bc1d01…
+rebuild-b              e3dfced      top         placement  not read            not run     5_place       top-rebuild.rst
+                                                                                           b7c7a8e7…;
+                                                                                           stopped
+top-budget-1           63cbe53      top         ECO,       +16.4       0       +5.01       3 rounds;     top-clock-budget.rst
+                                                three                          (FF)        final stage
+                                                rounds                                     not run
+rebuild-f1             7b80db8      top         ECO,       +9.45       0       +5.01       equal to      top-rebuild.rst
+                                                extracted                      (FF)        rebuild-f2
+                                                (make)                                     at every
+                                                                                           stage
+rebuild-f2             7b80db8      top         ECO,       +9.45       0       +5.01       equal to      top-rebuild.rst
+                                                extracted                      (FF)        rebuild-f1
+                                                (make)
 =====================  ===========  ==========  =========  ==========  ======  ==========  ============  ========================
 
 Runs of the sign-off command:

@@ -48,3 +48,49 @@ buffers, and round 3 changed nothing. The tree stage needed 766 hold cells
 against 679 in run rebuild-a (8 ps between the clocks). The run's ``make``
 was stopped after the ECO, before its final stage, so sign-off did not
 judge it.
+
+Run rebuild-f1
+--------------
+
+Commit 7b80db8, with the new grid, scan chains and clamps as well, and the
+slice views of run rebuild-a (record ``top-rebuild.rst``). The ECO's own
+figures:
+
+=============================  ===========  ===========  ==============
+Point                          Setup (ps)   Hold (ps)    Hold TNS (ps)
+=============================  ===========  ===========  ==============
+tree stage (global route)      +22.3        +5.01        0
+routed, before the ECO         -53.6        -18.4        -104.5
+after round 1                  +9.7         -0.67        -0.67
+after round 2                  +9.5         +5.01        0
+after round 3                  +9.5         +5.01        0
+=============================  ===========  ===========  ==============
+
+The final reports give setup +9.45 ps at SS and hold +21.1 ps at SS,
++12.0 ps at TT and +5.01 ps at FF in func. The crossing report of the final
+stage (one path each way, ``final_CORNER_crossing.txt``, run here by hand on
+rebuild-f1's database with the report script of commit 005e983) shows the
+uncertainty used::
+
+    clk to axi_clk, hold, FF:  38.0  387.8   inter-clock uncertainty
+                                       8.9   slack (MET)   u_power_sequencer.off_state_reg to pm_off_ack_reg
+    axi_clk to clk, hold, FF:  38.0  355.4   inter-clock uncertainty
+                                      15.7   slack (MET)   off_request_reg to slice_bist_start_reg
+    clk to axi_clk, setup, SS: -65.0 2752.0  inter-clock uncertainty
+                                     317.4   slack (MET)
+    axi_clk to clk, setup, SS: -65.0 1645.1  inter-clock uncertainty
+                                     389.4   slack (MET)
+
+Sign-off on rebuild-f1 (``--only slack,clocks,electrical,sdc,power,ir``)
+passes setup and hold in func and slices_off at every corner, with the
+budget in, but misses one hold endpoint in the shift mode at FF::
+
+    fail hold/shift/FF: -0.002817 ns (at least 0), s_axi_awaddr[11] to u_axi_regs.awaddr_q[9]_reg/D; 1 of 10756 endpoints miss
+
+The shift mode times every input from the mean clock arrival of all
+registers. This is the class that the dropped shift-only ECO round had
+repaired (7 endpoints from ``s_axi_awaddr`` at up to -15.9 ps in run
+top-route-15), so balancing the ``axi_clk`` tree at FF did not remove it
+alone. The miss stands in ``signoff/pending``. The fix that follows is a
+hold repair under the shift constraints inside every ECO round, after the
+func repair, so that no round sees one mode only.

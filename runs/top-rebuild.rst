@@ -78,8 +78,34 @@ the top's floorplan, grid and scan stages, which read it through
 ``flow/setup.tcl``, the top's constraints at its grid stage, the top's
 clock sink script at its tree stage, and the mirroring scripts.
 
+Rebuild with the fixes (runs rebuild-f1 and rebuild-f2)
+-------------------------------------------------------
+
+Two clones of commit 7b80db8, each with an empty top folder and a copy of
+rebuild-a's slice folder, built the top side by side at four threads (eight
+for detailed routing and the ECO). The slice's views were held as built
+(``make -o``), since the slice's own stages had not changed in what they
+write. ``scripts/compare_builds.py`` on the two folders::
+
+    periyar_top/5_place.odb              8eb24119c9c97f06 8eb24119c9c97f06 equal
+    periyar_top/6_cts.odb                5fc8c94a65f67699 5fc8c94a65f67699 equal
+    periyar_top/8_route.odb              c354dafc71832205 c354dafc71832205 equal
+    periyar_top/9_eco.odb                ecee10d691095d0e ecee10d691095d0e equal
+    periyar_top/6_final.spef             31d76c8a84a84f75 31d76c8a84a84f75 equal
+    periyar_top/6_final.gds              dfd5ff1a9c483e31 dfd5ff1a9c483e31 equal
+    0 files differ or are missing
+
+Every one of the 34 files compared (the slice's 20, which are copies of one
+build here, and the top's 14, from ``1_synth.v`` to the GDS) is equal. The
+top's SPEF and GDS repeat with the fixed dates.
+
 Not done in these runs
 ----------------------
+
+The slice was not built twice with the fixes; its stages before the ECO are
+unchanged in what they write (its placement with the new mirroring gives
+00a81056… again), and its ECO, final and abstract stages were not rerun
+with the new scripts.
 
 Rebuild-b was stopped after its placement had diverged. Rebuild-a's
 detailed route ran to its end after its ``make`` had been stopped by a

@@ -38,7 +38,18 @@ the bumps, a hand-off UPF and clamps that close on reset without a clock
 edge, a top that rebuilds byte for byte, the 30 ps pin budget between `clk`
 and `axi_clk`, and balanced top scan chains. They change the top's RTL,
 constraints and flow, so the README's figures describe release 1.0, not the
-head of the tree. STATUS_AFTER
+head of the tree.
+
+Two builds of the top at commit 7b80db8, which carries those changes (runs
+rebuild-f1 and rebuild-f2, with the slice views of run rebuild-a), gave
+equal databases, SPEF and GDS at every stage (`runs/top-rebuild.rst`).
+Sign-off on rebuild-f1 does **not pass**: one hold endpoint of the shift
+mode misses by 2.8 ps at FF (`runs/top-clock-budget.rst`), and the IR
+check, now fed at the bumps, reads 3.12% on `VDD_SW` and 3.29% on `VSS` at
+the slices' centre nodes against 2.1%, where the grid stage's bump-fed
+estimate at the slice pins gives 0.79% and 0.69% (`runs/top-ir-bumps.rst`).
+Both stand in `signoff/pending`, the IR rows as a fault of the tool. The
+head is therefore not signed off, and release 1.1 is not made.
 
 The items that stay open are listed in one place, the release note's
 section "What stays open".

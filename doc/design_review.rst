@@ -353,7 +353,11 @@ once more against the requirements (H6 to H9).
        slice ``VSS`` straps left apart on M8): ``VSS`` at the cells fell
        from 3.27% to 1.91% in the grid stage's estimate.
      - Grid stage estimate (record ``top-ir-bumps.rst``); top sign-off IR
-       and the IR sum of both levels.
+       and the IR sum of both levels. On run rebuild-f1 sign-off reads
+       3.12% (``VDD_SW``) and 3.29% (``VSS``) at the one node at each
+       slice's centre that carries the slice's whole current; both stand
+       in ``signoff/pending`` as faults of the tool, and the IR sum has
+       not run on a bump-fed sign-off run.
    * - H2
      - High
      - The UPF named an isolation signal that the flattened netlist does
@@ -387,7 +391,10 @@ once more against the requirements (H6 to H9).
        clocks (65 ps setup, 38 ps hold, both directions) and in the
        integration guide. The ``axi_clk`` tree is balanced to ``clk`` at
        FF, and the shift-only ECO round is gone.
-     - Top sign-off timing in every mode at SS and FF; flat timing.
+     - Top sign-off timing in every mode at SS and FF; flat timing. On
+       run rebuild-f1 func and slices_off pass at every corner, and one
+       shift-mode hold endpoint misses by 2.8 ps at FF (pending, record
+       ``top-clock-budget.rst``).
    * - H5
      - Medium
      - Top chain 16 held 4,097 flops against 3,016 in a slice chain, 36%
@@ -414,7 +421,8 @@ once more against the requirements (H6 to H9).
      - The SPEF header and the GDS library dates carry the time of
        writing, so no build repeats byte for byte.
      - Both are written with a fixed date.
-     - The two-build comparison, SPEF and GDS included.
+     - The two-build comparison, SPEF and GDS included (runs rebuild-f1
+       and rebuild-f2, equal at every stage).
    * - H9
      - Medium
      - The check that passed (1.58%) was not the share that the plan

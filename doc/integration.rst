@@ -124,9 +124,10 @@ die height. M9 is drawn as straps of at most 2 um (the deck's M9.W.5) in
 pairs of a supply strap and a ``VSS`` strap 1.2 um apart. Over the slices a
 group of ``VDD_SW`` pairs stands under every bump column and midway between
 them, every 25 um, and the spine carries the ``VDD`` pairs. The width of
-metal per net is chosen by the grid script's IR estimate before placement.
-The table gives the 6 um per net that the estimate of run top-route-4 kept.
-The width kept in later builds was not recorded.
+metal per net is chosen by the grid stage's bump-fed IR estimate before
+placement, which reports the width it keeps (``reports/ir_sizing.txt``) and
+fails when no width meets the 2.1% share. Run rebuild-f1 kept 6 um a net,
+as the table gives.
 
 ==========  ========================================  ============================================
 Net         M9 straps (6 um a net)                    Feeds
@@ -183,10 +184,14 @@ Rail                               Top, %     Slice, %     Sum, %    Limit, %
 
 The slice's worst node in that run was a heap SRAM. The ir checks of
 signoff-slice-11 and signoff-top-15 passed each level's own share, 0.3% in
-the slice (0.238% on ``VDD``) and 2.1% at the top (1.58% on ``VDD_SW``). The
-sign-off feeds each net over its M9 straps, not at the bumps, and hangs
-each slice's and each SRAM's whole current on one node at its centre. The
-first makes the top's figures low, the second high.
+the slice (0.238% on ``VDD``) and 2.1% at the top (1.58% on ``VDD_SW``). In release 1.0
+the sign-off fed each net over its M9 straps, not at the bumps, which made
+the top's figures low. The top's sign-off is now fed at the bump crossings
+(``signoff/periyar_top.power.toml``, written by the grid stage), and still
+hangs each slice's whole current on one node at its centre, which makes
+the slices' figures high: on run rebuild-f1 it reads 3.12% on ``VDD_SW`` and
+3.29% on ``VSS`` there, where the grid stage's estimate at the slice pins
+gives 0.79% and 0.69%. The IR sum has not run on a bump-fed sign-off run.
 
 Power intent
 ------------

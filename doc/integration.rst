@@ -101,18 +101,18 @@ The pin script constrains each group of pins to the region below, and the
 pin placer sets them inside it on M4 and M6 (east edge) or M5 and M7 (north
 and south edges). The pins lie in narrow windows near the spine, which runs
 from x = 167.13 to 198.45 um, because M4 and M6 are closed over the slices
-apart from their bands at the die edge. The windows were measured from the
-top's abstract LEF of run handoff-1 (databases of commit 7617d21). The pin
-script is the same today, but the windows of later builds were not measured.
+apart from their bands at the die edge. The windows were measured on the
+final database of run rebuild-f1 (commit 7b80db8); a build of release 1.0
+was not at hand to measure.
 
 =========================================================  =====  =============  ===============  ======
 Pins                                                       Edge   Region, um     Window, um       Layers
 =========================================================  =====  =============  ===============  ======
 Tile 0 (``tile_*[0]``, data bits 63:0)                     South  x 1.0-90.4     x 85.70-90.40    M5, M7
-Tile 1                                                     South  x 92.4-181.8   x 169.87-181.80  M5, M7
-Tile 2                                                     South  x 183.8-273.2  x 183.79-195.38  M5, M7
+Tile 1                                                     South  x 92.4-181.8   x 170.78-181.80  M5, M7
+Tile 2                                                     South  x 183.8-273.2  x 183.79-195.14  M5, M7
 Tile 3                                                     South  x 275.2-364.6  x 275.18-281.69  M5
-``nic_*``                                                  North  whole edge     x 171.0-195.9    M5, M7
+``nic_*``                                                  North  whole edge     x 169.58-195.67  M5, M7
 AXI4-Lite, power handshake, ``irq``, clocks, resets, test  East   y 167.1-173.9  y 167.1-173.9    M4, M6
 =========================================================  =====  =============  ===============  ======
 
@@ -269,31 +269,24 @@ constraints carry that budget on every transfer between the two clocks, in
 both directions and in ``func`` and ``slices_off``: 65 ps of setup
 uncertainty (the clocks' own 35 ps and the budget) and 38 ps of hold
 uncertainty (8 ps and the budget). A skew between the pins beyond 30 ps
-comes out of those transfers' slack and is not covered. Port delays count from the block's own insertion delay, the
-mean clock arrival at its port registers, and the top's timing models carry
-it in their arcs. The table gives it from the sign-off run of commit
-7617d21, the last run that recorded it at every corner.
+comes out of those transfers' slack and is not covered.
+
+Port delays count from the block's own insertion delay, the mean clock
+arrival at its port registers, and the top's timing models carry
+it in their arcs. The table gives the mean clock arrival at the top's
+registers in the release run signoff-top-15 (commit 50d4e34). The
+latency of the views in use must be read from their timing models.
 
 ============  ==========  ==========  ==========
 Clock         SS, ns      TT, ns      FF, ns
 ============  ==========  ==========  ==========
-``clk``       0.695       0.510       0.411
-``axi_clk``   0.770       0.563       0.452
+``clk``       0.488       0.370       0.302
+``axi_clk``   0.504       0.390       0.325
 ============  ==========  ==========  ==========
 
-The top's tree has been rebuilt since. The slice tree is now counted from
-the slice's clock pin, which took about 60 ps off the top's insertion in run
-top-route-7, and a trunk of three ``BUFx12f`` repeaters from the clock port
-to the slice clock gates added about 60 ps in run top-route-9. The tree
-stage of run top-route-10, whose routed database run top-route-11 repaired,
-put the mean register clock at 523.3 ps at SS. In the release run
-signoff-top-15 the mean clock arrival at the top's registers is 488.2 ps on
-``clk`` and 504.4 ps on ``axi_clk`` at SS, 369.5 and 389.6 ps at TT, and
-302.3 and 324.6 ps at FF. The latency of the views in use must therefore be
-read from their timing models. The chip's clock tree
-must clock the tile, NIC and AXI flops facing the block that much later than
-it delivers the edge to the block's pins, or the difference comes out of the
-port budgets.
+The chip's clock tree must clock the tile, NIC and AXI flops facing the
+block that much later than it delivers the edge to the block's pins, or
+the difference comes out of the port budgets.
 
 Reset and power sequence
 ------------------------

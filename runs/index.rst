@@ -288,4 +288,13 @@ release-top-2          cf4ced0      top         SIGNOFF PASS, 30 passed, --relea
                                                 items against the clean run's runs/signoff.csv
 mutants-6              71501bf      top         --only mutants: both bars pass, the clamp enable's mutant    clamps-power-up.rst
                                                 caught; lock, design, bench pass (16 of 16 runs)
+signoff-slice-12       63cbe53      slice       SIGNOFF PASS, 29 passed, on rebuild-a's slice (e3dfced      top-rebuild.rst
+                                                databases)
+signoff-top-16         7b80db8      top         --only slack,clocks,electrical,sdc,power,ir on              top-clock-
+                                                rebuild-f1: slack 65 of 66 (hold shift FF -2.8 ps), ir 1    budget.rst,
+                                                of 3 (VDD_SW 3.12%, VSS 3.29% at the slice centres)         top-ir-bumps.rst
+signoff-top-17         7b80db8      top         FAIL, 27 passed; slack and ir as signoff-top-16 (both       top-clock-
+                                                now pending); levels failed because the slice's run         budget.rst
+                                                predates the top's RTL change; drc on 259 of 1,295
+                                                windows, lvs, clocks, gatesim and the rest pass
 =====================  ===========  ==========  ==========================================================  ==============

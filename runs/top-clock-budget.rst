@@ -94,3 +94,14 @@ top-route-15), so balancing the ``axi_clk`` tree at FF did not remove it
 alone. The miss stands in ``signoff/pending``. The fix that follows is a
 hold repair under the shift constraints inside every ECO round, after the
 func repair, so that no round sees one mode only.
+
+The whole sign-off run on rebuild-f1 (signoff-top-17) ended with SIGNOFF
+FAIL, 27 passed, failing slack and ir as above and levels. The levels
+failure is one of the run's setup: the slice's sign-off run in that folder
+(signoff-slice-12) was made before the top's RTL changed for the clamps,
+and the check names ``rtl/top/periyar_top.sv`` and
+``rtl/top/test_control.sv`` as changed since. DRC (259 of 1,295 windows),
+LVS, clocks, electrical, power, gatesim and the other checks passed. Flat
+timing of both levels on rebuild-f1 passes in func and slices_off at SS and
+FF and in shift at SS, and shows the same miss in shift at FF (hold WNS
+-2.8 ps).

@@ -105,3 +105,8 @@ LVS, clocks, electrical, power, gatesim and the other checks passed. Flat
 timing of both levels on rebuild-f1 passes in func and slices_off at SS and
 FF and in shift at SS, and shows the same miss in shift at FF (hold WNS
 -2.8 ps).
+
+On the final database the plan targets put the ``axi_clk`` registers'
+mean arrival 11.1 ps after ``clk``'s at FF and 11.3 ps at SS, against 22 ps
+and 16 ps in release 1.0; the ECO's trim works in whole buffers of about
+9 ps, and its rounds' routes move the clock wires.

@@ -112,3 +112,29 @@ detailed route ran to its end after its ``make`` had been stopped by a
 ``pkill`` pattern that matched it by mistake, and ``make`` was started
 again on the written ``8_route.odb``. The two builds of the fixed top are recorded in
 the run record "Top rebuild with the fixes".
+
+Spine utilization of rebuild-f1
+-------------------------------
+
+The plan targets (``scripts/plan_targets.py`` of commit 4815b49 on
+rebuild-f1's databases) give the spine's utilization at the scan stage and
+its growth to the final database:
+
+======================================  ============
+Cells                                   Points
+======================================  ============
+at the scan stage (synthesized cells,   54.2%
+scan flops, clamps and SRAMs)
+repair buffers and splits               +3.1
+hold buffers                            +0.9
+other added cells                       +0.8
+clock tree and delay chains             +0.6
+port buffers                            +0.5
+ECO repeaters and far-load buffers      +0.4
+resized cells                           +0.1
+cells removed by the repairs            -1.0
+final                                   59.6%
+======================================  ============
+
+The specification plans 53%; the scan stage already stands 1.2 points over
+it, and the repairs of placement and the tree stage add most of the rest.

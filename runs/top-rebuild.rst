@@ -138,3 +138,12 @@ final                                   59.6%
 
 The specification plans 53%; the scan stage already stands 1.2 points over
 it, and the repairs of placement and the tree stage add most of the rest.
+
+Own checks on rebuild-f1 (``make -k flat-timing plan-targets
+scan-flush-top`` in its folder): plan targets pass, with both top chains at
+2,134 flops and the skew across the slice pins within 100 ps; the scan
+flush of the final top passes (``SCAN FLUSH PASS periyar_top: 18 chains (0
+to 15 of 3016 flops, 16 to 17 of 2134 flops), 52524 scan flops and 1
+lockup latches``); flat timing fails on the shift mode's hold at FF alone
+(-2.8 ps). The four-state reset checks, the power cycle, BIST and
+``make upf-check`` were not run on rebuild-f1.

@@ -428,8 +428,8 @@ to route: in the first round of run top-route-15 it routed 50 clock nets
 again whose pins had not changed, and the capture clock of the ``axi_clk``
 registers came out up to 27 ps later at FF than the round's hold repair had
 seen (run record ``top-eco-rounds.rst``). The top runs three rounds, each
-under the func constraints with ``scan_en`` free, so that shift paths get
-their hold repair too. The slice runs one round.
+under the func constraints with ``scan_en`` free, so that the scan paths
+between flops get their hold repair too. The slice runs one round.
 
 Known weaknesses
 ----------------
@@ -447,7 +447,8 @@ mended.
   ``repair_design``.
 - The ECO's repair works under the func constraints with ``scan_en`` free.
   The shift mode's port timing, which counts from the mean of all
-  registers, is judged by sign-off only.
+  registers, is judged by sign-off only, and on run rebuild-f1 one AXI
+  input missed hold there by 2.8 ps at FF (``signoff/pending``).
 - ``flow/mirror.tcl`` makes mirroring repeat by running it in a fresh
   session. The step's dependence on the session was observed, not traced
   into the tool's source.

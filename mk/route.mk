@@ -26,9 +26,10 @@ ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_
 # (52 of the 313 clock nets in the first round of run top-route-15), so one
 # round left 38 hold endpoints at FF and 2 slew pins (run top-route-14), and
 # two left one slew pin and, in the shift mode only, 7 hold endpoints and 2
-# removal checks (run top-route-15). Those came from the axi_clk registers
-# standing late against the mean of all registers, which the tree stage now
-# balances, so every round repairs under the functional constraints.
+# removal checks (run top-route-15). Every round repairs under the
+# functional constraints. The shift mode's input hold, timed from the mean
+# of all registers, is not repaired here: with the axi_clk tree balanced at
+# FF it still missed by 2.8 ps on one AXI input (run rebuild-f1).
 slice_eco_env :=
 top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_ROUNDS=3
 

@@ -6,6 +6,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_walk import scan_load
+
 UTILIZATION = (0.50, 0.60)
 MACRO_HALO_UM = 2.0
 CHAIN_BALANCE = 0.10
@@ -221,26 +224,6 @@ def top_checks(block, die, core, macros):
         elif side != "east":
             wrong.append(f"{name} {side}")
     check(not wrong, f"tile pins south by quarter, NIC pins north, control pins east {wrong[:4]}")
-
-
-def scan_load(net):
-    """The SI pin, lockup latch input or scan output that a chain net reaches through repair buffers."""
-    nets = [net]
-    while nets:
-        current = nets.pop()
-        for iterm in current.getITerms():
-            if iterm.isOutputSignal():
-                continue
-            name = iterm.getMTerm().getName()
-            master = iterm.getInst().getMaster().getName()
-            if name == "SI" or (name == "D" and master.startswith("DLLx")):
-                return iterm
-            if re.match(r"(BUF|INV|HB)", master) and iterm.getInst().getFirstOutput().getNet():
-                nets.append(iterm.getInst().getFirstOutput().getNet())
-        for bterm in current.getBTerms():
-            if bterm.getName().startswith("scan_out"):
-                return bterm
-    return None
 
 
 def chain_checks(block, level):

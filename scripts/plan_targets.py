@@ -8,6 +8,9 @@ import sys
 import odb
 import openroad
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_walk import scan_load
+
 # limits
 # The specification's targets, with the sizes and margins derived in the
 # Periyar-SAR implementation plan. The utilization band is the one that the
@@ -274,25 +277,6 @@ def top_pin_edges():
             wrong.append(f"{name} {side}")
     result(pins and not wrong, f"{len(pins)} pins: tile ports south by quarter, NIC north, control east, "
            f"{len(wrong)} elsewhere{listed(wrong)}")
-
-
-def scan_load(net):
-    nets = [net]
-    while nets:
-        current = nets.pop()
-        for iterm in current.getITerms():
-            if iterm.isOutputSignal():
-                continue
-            name = iterm.getMTerm().getName()
-            master = iterm.getInst().getMaster().getName()
-            if name == "SI" or (name == "D" and master.startswith("DLLx")):
-                return iterm
-            if re.match(r"(BUF|INV|HB)", master) and iterm.getInst().getFirstOutput().getNet():
-                nets.append(iterm.getInst().getFirstOutput().getNet())
-        for bterm in current.getBTerms():
-            if bterm.getName().startswith("scan_out"):
-                return bterm
-    return None
 
 
 # Flops from scan_in to scan_out of each chain, through repair buffers and

@@ -48,8 +48,11 @@ mode misses by 2.8 ps at FF (`runs/top-clock-budget.rst`), and the IR
 check, now fed at the bumps, reads 3.12% on `VDD_SW` and 3.29% on `VSS` at
 the slices' centre nodes against 2.1%, where the grid stage's bump-fed
 estimate at the slice pins gives 0.79% and 0.69% (`runs/top-ir-bumps.rst`).
-Both stand in `signoff/pending`, the IR rows as a fault of the tool. The whole run (signoff-top-17) also failed levels, because the slice's sign-off run in that folder predates the top's RTL change; every other check passed. The
-head is therefore not signed off, and release 1.1 is not made. The routed
+Both stand in `signoff/pending`, the IR rows as a fault of the tool,
+beside the two own checks that they leave unmet (flat timing and the IR
+sum). The whole run (signoff-top-17) also failed levels, because the
+slice's sign-off run in that folder predates the top's RTL change; every
+other check passed. The head is therefore not signed off, and release 1.1 is not made. The routed
 top of rebuild-f1 is drawn in `runs/top_final_rebuild_f1.png` by the same
 script as the picture above.
 

@@ -308,13 +308,25 @@ if {[info exists ::env(ECO_REPEATER_UM)]} {
   close $out
 }
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-set far_buffers [buffer_far_loads BUFx4f_ASAP7_75t_L $::env(ECO_FAR_LOAD_UM) $far_margin]
-set out [open $report a]
-puts $out "buffers for the far loads of nets still over the slew limit: $far_buffers"
-close $out
-repair_timing -setup -setup_margin 5
-repair_hold $hold_margin
+# A level can give the repeaters a round of their own (ECO_REPEATER_ROUND):
+# the first round then places and routes the repeaters and the trimmed delay
+# chains only, and the repair of design rules, setup and hold starts in the
+# second, on the repeaters' routed wires. At the top of commit a08792d the
+# repeaters (510 on 258 nets) and the repair together touched 1,098 nets,
+# and the incremental global route of them had not ended after 60 minutes
+# (two builds, inside FastRoute's maze route); 786 nets in run r11 routed.
+set repair_round [expr {!([info exists ::env(ECO_REPEATER_ROUND)] && $round == 1)}]
+if {$repair_round} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  set far_buffers [buffer_far_loads BUFx4f_ASAP7_75t_L $::env(ECO_FAR_LOAD_UM) $far_margin]
+  set out [open $report a]
+  puts $out "buffers for the far loads of nets still over the slew limit: $far_buffers"
+  close $out
+  repair_timing -setup -setup_margin 5
+  repair_hold $hold_margin
+} else {
+  puts "round $round places and routes the repeaters only"
+}
 # The clock nets were held for the repair only.
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {

@@ -8,11 +8,14 @@ ECO_ROUTE_ITERATIONS := 64
 # The ECO repairs slew and capacitance with these margins (percent of the
 # limits) and stops before routing when the repair touched more nets than
 # its limit: an incremental route of 1,000 to 2,800 nets from extracted wires
-# never converged (run record of the slice ECO). Gates on failing paths that
-# drive wires longer than ECO_FAR_WIRE_UM are tried nearer their loads, and
-# loads farther than ECO_FAR_LOAD_UM from a driver whose net stays over the
-# slew limit get a buffer (flow/eco_moves.tcl). That limit is the
-# standard cells' own (default_max_transition in the kit's Liberty).
+# never converged (run record of the slice ECO), and the incremental global
+# route of 1,098 nets on the top of commit a08792d had not ended after 60
+# minutes, where 786 in run r11 routed; the top's own limit is 1,000. Gates
+# on failing paths that drive wires longer than ECO_FAR_WIRE_UM are tried
+# nearer their loads, and loads farther than ECO_FAR_LOAD_UM from a driver
+# whose net stays over the slew limit get a buffer (flow/eco_moves.tcl).
+# That limit is the standard cells' own (default_max_transition in the
+# kit's Liberty).
 ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_UM=20 ECO_FAR_LOAD_UM=10 \
   ECO_SLEW_LIMIT_PS=320
 # At the top, far loads are also buffered on nets within 10% of the slew
@@ -30,9 +33,12 @@ ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_
 # functional constraints and the third under the shift mode's: its input
 # hold, timed from the mean of all registers, missed by 2.8 ps at FF on one
 # AXI input with the axi_clk tree balanced at FF and all three rounds under
-# func, the third of which had changed nothing (run rebuild-f1).
+# func, the third of which had changed nothing (run rebuild-f1). The
+# repeaters have a round of their own before those three (ECO_REPEATER_ROUND),
+# so that no round's route takes them and the repair together (flow/eco.tcl).
 slice_eco_env :=
-top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_ROUNDS=3 ECO_LAST_ROUND_SDC=constraints/periyar_top/shift.sdc
+top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_REPEATER_ROUND=1 ECO_ROUNDS=4 \
+  ECO_LAST_ROUND_SDC=constraints/periyar_top/shift.sdc ECO_NET_LIMIT=1000
 
 slice_views :=
 top_views := $(slice)/periyar_slice.lef $(slice)/periyar_slice_ss.lib $(slice)/periyar_slice_ff.lib \

@@ -39,6 +39,18 @@ set eco_output [expr {$round == $rounds ? "9_eco.odb" : "eco_round_$round.odb"}]
 # missed by 2.8 ps at FF in shift (run rebuild-f1), where the third round
 # had changed nothing. Those inputs have about 1 ns of func setup to spare.
 set mode_round [expr {$round == $rounds && $round > 1 && [info exists ::env(ECO_LAST_ROUND_SDC)]}]
+# A level can give the repeaters a round of their own (ECO_REPEATER_ROUND):
+# the first round then places the repeaters and routes the whole level
+# again, and the trim of the delay chains and the repair of design rules,
+# setup and hold begin in the second round, on those wires. At the top of
+# commit a08792d, 510 repeaters on 258 nets stood up to 86 in one 10 um
+# square of the spine (61 in r11). With them, the incremental global route
+# of the round's changed nets (1,098 with the repair, 715 without) had not
+# ended after 60 and 15 minutes, each time inside FastRoute's maze route,
+# where run r11's 786 nets had routed; the global route of the whole top
+# takes about 80 seconds.
+set repeater_round [expr {[info exists ::env(ECO_REPEATER_ROUND)] && $round == 1}]
+set first_repair_round [expr {[info exists ::env(ECO_REPEATER_ROUND)] ? 2 : 1}]
 if {$mode_round} {
   set ::env(SDC) $::env(ECO_LAST_ROUND_SDC)
 }
@@ -141,7 +153,9 @@ if {$round == 1} {
   close $out
 }
 extract_in_session $out_dir/$eco_input $out_dir/eco_routed$tag.spef
-global_route -start_incremental
+if {!$repeater_round} {
+  global_route -start_incremental
+}
 routed_timing $out_dir/eco_routed$tag.spef
 eco_report $report "before the ECO, on the routed wires:"
 
@@ -201,7 +215,7 @@ proc trim_chain_head {label offset {property arrival_max_rise}} {
 # extracted once more without them, and they get placement estimates.
 # A later round leaves the chains as the first one trimmed them.
 set spef $out_dir/eco_routed$tag.spef
-if {[info exists ::env(SLICE_CLOCK_SS)] && $round == 1} {
+if {[info exists ::env(SLICE_CLOCK_SS)] && $round == $first_repair_round} {
   set gates [block_gates $::env(BLACKBOXES)]
   set slice_late [expr {[gate_arrival $gates arrival_max_rise] + [slice_arrival $::env(SLICE_CLOCK_SS) late]}]
   set boundary [boundary_clock_pins $::env(BLACKBOXES)]
@@ -256,7 +270,10 @@ foreach net [$block getNets] {
 # The nets of the moved gates keep their placement estimates: their routed
 # parasitics are left out of the SPEF read below.
 unset_case_analysis [get_ports scan_en]
-set relocated [relocate_long_drivers [failing_endpoints 0] $::env(ECO_FAR_WIRE_UM)]
+set relocated {}
+if {!$repeater_round} {
+  set relocated [relocate_long_drivers [failing_endpoints 0] $::env(ECO_FAR_WIRE_UM)]
+}
 if {[llength $relocated]} {
   set names {}
   foreach inst $relocated {
@@ -308,15 +325,7 @@ if {[info exists ::env(ECO_REPEATER_UM)]} {
   close $out
 }
 
-# A level can give the repeaters a round of their own (ECO_REPEATER_ROUND):
-# the first round then places and routes the repeaters and the trimmed delay
-# chains only, and the repair of design rules, setup and hold starts in the
-# second, on the repeaters' routed wires. At the top of commit a08792d the
-# repeaters (510 on 258 nets) and the repair together touched 1,098 nets,
-# and the incremental global route of them had not ended after 60 minutes
-# (two builds, inside FastRoute's maze route); 786 nets in run r11 routed.
-set repair_round [expr {!([info exists ::env(ECO_REPEATER_ROUND)] && $round == 1)}]
-if {$repair_round} {
+if {!$repeater_round} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   set far_buffers [buffer_far_loads BUFx4f_ASAP7_75t_L $::env(ECO_FAR_LOAD_UM) $far_margin]
   set out [open $report a]
@@ -325,7 +334,7 @@ if {$repair_round} {
   repair_timing -setup -setup_margin 5
   repair_hold $hold_margin
 } else {
-  puts "round $round places and routes the repeaters only"
+  puts "round $round places the repeaters and routes the level again"
 }
 # The clock nets were held for the repair only.
 foreach net [$block getNets] {
@@ -383,33 +392,49 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
-set reroute [dict create]
-foreach net [changed_nets] {
-  dict set reroute [$net getName] 1
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] 1
+if {$repeater_round} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-}
-set destroyed 0
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  puts "every signal net routed again: $destroyed wires removed"
+  global_route {*}$congestion_args -verbose \
+    -congestion_report_file $out_dir/reports/eco_congestion$tag.rpt
+} else {
+  set reroute [dict create]
+  foreach net [changed_nets] {
+    dict set reroute [$net getName] 1
   }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "nets routed again: [dict size $reroute] ($destroyed wires removed; cells moved or resized: [llength $moved])"
+  if {[dict size $reroute] > $::env(ECO_NET_LIMIT)} {
+    error "the repair touched [dict size $reroute] nets, more than the ECO's limit of $::env(ECO_NET_LIMIT)"
+  }
+  global_route -end_incremental {*}$congestion_args \
+    -congestion_report_file $out_dir/reports/eco_congestion$tag.rpt
 }
-puts "nets routed again: [dict size $reroute] ($destroyed wires removed; cells moved or resized: [llength $moved])"
-if {[dict size $reroute] > $::env(ECO_NET_LIMIT)} {
-  error "the repair touched [dict size $reroute] nets, more than the ECO's limit of $::env(ECO_NET_LIMIT)"
-}
-global_route -end_incremental {*}$congestion_args \
-  -congestion_report_file $out_dir/reports/eco_congestion$tag.rpt
 
 # fill, then the detailed route over the kept wires
 source $::env(FLOW_DIR)/fill.tcl

@@ -8,9 +8,8 @@ ECO_ROUTE_ITERATIONS := 64
 # The ECO repairs slew and capacitance with these margins (percent of the
 # limits) and stops before routing when the repair touched more nets than
 # its limit: an incremental route of 1,000 to 2,800 nets from extracted wires
-# never converged (run record of the slice ECO), and the incremental global
-# route of 1,098 nets on the top of commit a08792d had not ended after 60
-# minutes, where 786 in run r11 routed; the top's own limit is 1,000. Gates
+# never converged (run record of the slice ECO); the top's own limit is
+# 1,000, below the 1,098 nets whose route did not end (flow/eco.tcl). Gates
 # on failing paths that drive wires longer than ECO_FAR_WIRE_UM are tried
 # nearer their loads, and loads farther than ECO_FAR_LOAD_UM from a driver
 # whose net stays over the slew limit get a buffer (flow/eco_moves.tcl).
@@ -35,7 +34,8 @@ ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_
 # AXI input with the axi_clk tree balanced at FF and all three rounds under
 # func, the third of which had changed nothing (run rebuild-f1). The
 # repeaters have a round of their own before those three (ECO_REPEATER_ROUND),
-# so that no round's route takes them and the repair together (flow/eco.tcl).
+# which routes the whole top again: an incremental global route of their
+# nets did not end (flow/eco.tcl).
 slice_eco_env :=
 top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_REPEATER_ROUND=1 ECO_ROUNDS=4 \
   ECO_LAST_ROUND_SDC=constraints/periyar_top/shift.sdc ECO_NET_LIMIT=1000

@@ -455,8 +455,11 @@ Known weaknesses
 These were found by reading the flow and its runs, and are listed, not
 mended.
 
-- The parent OpenROAD session keeps its database loaded while the next ECO
-  round runs as a child session, which doubles the stage's memory.
+- Each ECO round's OpenROAD session keeps its database loaded while the
+  next round runs as its child session, so the top's four rounds hold four
+  databases at the end (about 6 GB each). In run r13, beside a second
+  build and other runs, the kernel's out-of-memory killer ended the first
+  round's session while the fourth ran (record ``layout-r13.rst``).
 - The repeater and far-load moves share one procedure
   (``buffer_far_loads`` in ``flow/eco_moves.tcl``).
 - The far-load step takes the standard cells' slew limit as a setting

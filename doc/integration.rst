@@ -20,6 +20,13 @@ centre nodes (section "Supplies and bumps", and the release note's section
 "What stays open"). Every figure
 below names the run it comes from; figures of earlier runs are marked so.
 
+The head's top (commit 638b109) carries an RTL fix that release 1.1 does
+not have (EVENTS.CORE_RESET for a START accepted just before a core
+reset) and is laid out in run r13 (record ``runs/layout-r13.rst``), with
+the slice of release 1.1; it is not a release. Its pin windows, clock
+insertion and scan figures were not renewed here and differ from r11's
+(clock insertion of ``clk`` at SS 487.2 ps against 505.8 ps).
+
 Views
 -----
 
@@ -75,8 +82,9 @@ the port delays from the mean clock arrival at the port registers. Chip
 tools do not have that procedure, so they must take the port timing from the
 models or set the budgets under Port budgets against their own latency.
 
-The views were last written from the databases of run r11 (commit
-47624d1), at commit d452056.
+The views of release 1.1 were written from the databases of run r11
+(commit 47624d1), at commit d452056. ``make handoff`` at commit 638b109
+wrote them from run r13.
 
 Outline and pins
 ----------------

@@ -92,7 +92,7 @@ in ``runs/``.
   simulations and the layout pictures.
 - ``signoff/``: the sign-off configuration of both levels, the
   specification's locked limits, the bump feed points and
-  ``signoff/pending``, which holds the three open rows below.
+  ``signoff/pending``, which holds the open rows below.
 - ``doc/``: the implementation plan, the interface, the physical flow, the
   chip integration guide, the design review tables and this note.
 - ``runs/``: the run table and the records of the runs that decided
@@ -133,15 +133,24 @@ What stays open
 This is the one list of open items; the README and the integration guide
 point here.
 
-- Commits 38f97f8, a79ec49 and 4c9e0c9, after release 1.1, change the top's RTL so
-  that a core reset in the first cycles after a START's accept sets
-  EVENTS.CORE_RESET.
-  No layout of it has run: the top of release 1.1 does not have the fix,
-  and a new top layout with sign-off at both levels is open.
+- Commits 38f97f8, a79ec49 and 4c9e0c9, after release 1.1, change the top's
+  RTL so that a core reset in the first cycles after a START's accept sets
+  EVENTS.CORE_RESET. The top of release 1.1 does not have the fix. Run r13
+  lays it out (commit 638b109, record ``runs/layout-r13.rst``): slice
+  SIGNOFF PASS (signoff-slice-14, ``--release`` release-slice-4), top
+  SIGNOFF OPEN on the same IR rows as release 1.1 (signoff-top-19). No
+  release has been made from r13: the top's ``--release`` cannot pass
+  while the IR rows are open, no second build of r13 shows that it
+  repeats, and the integration guide's pin windows, clock insertion and
+  scan figures still describe run r11.
+- The top of run r13 fills 60.1% of the spine, over the plan's 50 to 60%,
+  so the own check of the plan targets fails (59.6% in release 1.1). It
+  stands in ``signoff/pending``.
 
-- The top of release 1.1 is not signed off. Fed at the bumps, sign-off's
-  IR reads 3.12% on ``VDD_SW`` and 3.29% on ``VSS`` against 2.1% (run
-  signoff-top-18, sign-off 1.6d), at the one node at each slice's centre
+- The top of release 1.1 is not signed off, nor is that of run r13. Fed
+  at the bumps, sign-off's IR reads 3.12% on ``VDD_SW`` and 3.29% on
+  ``VSS`` against 2.1% (runs signoff-top-18 and signoff-top-19, sign-off
+  1.6d), at the one node at each slice's centre
   on which the tool puts the slice's whole current. The grid stage's
   bump-fed estimate gives 0.79% and 0.69% at the slice pins and 1.91% at
   the top's cells (record ``runs/top-ir-bumps.rst``); it is an estimate,
@@ -149,7 +158,8 @@ point here.
   faults of the tool, so ``signoff run --release`` cannot pass at the top.
 - The IR sum of both levels fails on the same centre-node figures:
   ``VDD_SW`` 4.20% and ``VSS`` 4.40% at 1.25 times the workload against 3%
-  (``VDD`` 1.61%, ``VSS`` at the top's cells 2.44%). It has no figure of
+  (``VDD`` 1.61% on r11 and 1.51% on r13, ``VSS`` at the top's cells
+  2.44%). It has no figure of
   the top at the slice pins to read; it stands in ``signoff/pending``.
 - A slice merges about half an entry a cycle while entries enter its heap
   (0.538 entries a cycle in the top bench's workload run at commit
@@ -157,18 +167,20 @@ point here.
   a replace of its root at most every other cycle. The exchange step still
   meets its bound (1,670 of 1,800 cycles). It stands in
   ``signoff/pending``.
-- The ECO repairs one mode a session: its first two rounds under func,
-  its third under shift. Both modes in one session crashed this
+- The ECO repairs one mode a session: at the head its second and third
+  rounds under func, its fourth under shift (release 1.1: the first two
+  and the third). Both modes in one session crashed this
   OpenROAD's timer (record ``runs/top-eco-shift-round.rst``).
-- Flat func hold at FF is +1.3 ps, 3.6 ps less than the slice's own +4.9
-  ps; the slice's hold margin is nearly used up across the boundary.
+- Flat func hold at FF was +1.3 ps in release 1.1, 3.6 ps less than the
+  slice's own +4.9 ps, and is +4.9 ps on run r13; the slice's hold margin
+  is thin across the boundary.
 - Every timing, power and IR figure through an SRAM rests on the SRAMs'
   typical-only views with a 10% derate, and is an estimate. The GDS holds
   an empty cell for each SRAM, so DRC and LVS say nothing of their insides.
 - The sign-off DRC ran the deck on a sample of windows (58 of 289 on the
   slice, 259 of 1,295 on the top); the other windows were not checked.
 - Mutants that survive the sign-off's mutant check are listed by its runs
-  (7 at each level in signoff-slice-13 and signoff-top-18); none was
-  removed.
+  (7 at each level in signoff-slice-13 and signoff-top-18, and again in
+  signoff-slice-14 and signoff-top-19); none was removed.
 - The flow's known weaknesses are listed in the document "Periyar-SAR
   physical flow", section "Known weaknesses".

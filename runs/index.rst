@@ -335,4 +335,18 @@ signoff-top-18         d452056      top         SIGNOFF OPEN, 28 passed, open ir
                                                 windows; a first start at 47624d1 was stopped by hand
                                                 after the lock check, since the pending list still held
                                                 the mended slack row
+signoff-slice-14       a08792d      slice       SIGNOFF PASS, 28 passed, with --record, on run r13 (the     layout-r13.rst
+                                                slice of r11); runs/signoff.csv unchanged
+r13                    638b109      top         routed, ECO in four rounds (repeaters' round with the       layout-r13.rst
+                                                whole top routed again); ECO's own figures: setup +29.9 ps
+                                                (func), hold +5.0 ps; an earlier start at a08792d stopped
+                                                in the ECO's incremental global route
+release-slice-4        638b109      slice       SIGNOFF PASS, 29 passed, --release with its own --out on    layout-r13.rst
+                                                run r13
+signoff-top-19         638b109      top         SIGNOFF OPEN, 28 passed, open ir (tool rows: VDD_SW         layout-r13.rst
+                                                3.12%, VSS 3.29%), with --record (run r13); setup +29.6 ps
+                                                SS, hold +5.0 ps FF; drc on 259 of 1,295 windows
+own-r13                638b109      both        flat timing, scan flush, four-state reset pass; plan        layout-r13.rst
+                                                targets fail on the spine's utilization (60.1%); IR sum
+                                                fails (4.20%, 4.40%)
 =====================  ===========  ==========  ==========================================================  ==============

@@ -15,83 +15,80 @@ The routed slice (LEF orientation R0, spine edge east): heap logic in red
 with its eight register-file SRAMs in two columns, merge tree in blue, run
 store SRAMs in the middle, combiner in orange, fill, decap and unnamed repair
 cells in grey. Picture from `scripts/layout_picture.py` on `6_final.odb` of
-run r11 (commit 47624d1). The routed top of the same run is in
-`runs/top_final.png`, and the placement pictures of the first full pass in
-`runs/slice_place.png` and `runs/top_place.png`.
+run r11 (commit 47624d1), whose slice run r13 uses unchanged. The routed top
+of run r13 (commit 638b109) is in `runs/top_final.png`, and the placement
+pictures of the first full pass in `runs/slice_place.png` and
+`runs/top_place.png`.
 
-## Status: release 1.1 made; slice signed off, top not signed off; head not laid out
+## Status: head laid out in run r13; slice signed off, top not signed off; last release 1.1
 
-Release 1.1, made from commit **47624d1**, carries the fixes of the
-hand-off review of release 1.0 (design review, section "Hand-off review of
-release 1.0"): IR judged from the bumps, a hand-off UPF and clamps that
-close on reset without a clock edge, both levels rebuilt byte for byte, the
-30 ps pin budget between `clk` and `axi_clk`, and balanced top scan chains.
-Every figure in the table below comes from run r11, one `make signoff
-SIGNOFF_ARGS=--record` at that commit whose build folder began empty; the
-top's sign-off and the own checks ran on its databases after commit d452056
-had removed a mended pending row (record `runs/release-1.1.rst`).
+Run r13 lays out the head's RTL: the top from synthesis to GDS at commit
+638b109, with the slice of release 1.1 (the slice's RTL is unchanged since
+7617d21, and its databases are run r11's), then sign-off at both levels,
+the own checks and the acceptance runs (record `runs/layout-r13.rst`).
+Every figure in the table below comes from run r13 unless the row names
+another run.
 
 - The slice is **signed off**: SIGNOFF PASS (28 passed, run
-  signoff-slice-13), and `signoff run --release` passes (29 passed, run
-  release-slice-3).
+  signoff-slice-14), and `signoff run --release` passes (29 passed, run
+  release-slice-4).
 - The top is **not signed off**: SIGNOFF OPEN (28 passed, run
-  signoff-top-18). Its IR check, fed at the bumps, reads 3.12% on `VDD_SW`
+  signoff-top-19). Its IR check, fed at the bumps, reads 3.12% on `VDD_SW`
   and 3.29% on `VSS` against the top's 2.1% share, at the node at each
   slice's centre on which the sign-off puts the slice's whole current; the
   grid stage's bump-fed estimate at the slice pins gives 0.79% and 0.69%.
   Both rows stand in `signoff/pending` as faults of the tool, and the own
   IR sum of both levels fails on the same figures (4.20% and 4.40% against
-  3%). `signoff run --release` cannot pass at the top while they are open.
+  3%). `signoff run --release` cannot pass at the top while they are open,
+  and was not run on r13.
+- The own check of the plan targets **fails** on one target: the spine's
+  utilization is 60.1% against the plan's 50 to 60% (59.6% in release
+  1.1). It stands in `signoff/pending`.
 - Every other own check passes: flat timing in every mode at SS and FF,
-  plan targets, the scan flush of both levels, four-state reset; and the
-  acceptance runs: power cycle with its power-up case, BIST on the final
-  netlists, the hand-off UPF check.
-- A second build of both levels from an empty folder (run r11b) gave equal
-  databases, SPEF and GDS at all 34 compared files.
+  the scan flush of both levels, four-state reset; and the acceptance
+  runs: power cycle with its power-up case, BIST on the final netlists,
+  the hand-off UPF check.
+- No second build of r13 was made, so its databases are not shown to
+  repeat; the slice's databases are those of run r11, which repeated
+  byte for byte in run r11b.
 
-**The head is not laid out.** Commits 38f97f8, a79ec49 and 4c9e0c9, after
-release 1.1, change the top's RTL (`rtl/top/axi_regs.sv` and
-`rtl/top/job_control.sv`: a START accepted before a core reset
-that hits it in its first cycles now sets EVENTS.CORE_RESET; the top bench
-shows the fix, 16 of 16 runs, and failed on the old RTL). The databases of
-release 1.1 predate it, and a new top layout with sign-off at both levels
-has not run, so the figures below describe release 1.1 at 47624d1, not the
-head, except the slice merge rate, measured by the bench at 38f97f8.
-
-Release 1.0 (commit 50d4e34, record `runs/release-1.0.rst`) stays the last
-release signed off at both levels. The items that stay open are listed in
-one place, the release note's section "What stays open".
+Release 1.1, made from commit **47624d1** (record `runs/release-1.1.rst`),
+is the last release; it predates the RTL fix for EVENTS.CORE_RESET that
+r13 lays out. No release has been made from r13. Release 1.0 (commit
+50d4e34, record `runs/release-1.0.rst`) stays the last release signed off
+at both levels. The items that stay open are listed in one place, the
+release note's section "What stays open".
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | +6.3 ps at SS | signoff-slice-13 on r11 (47624d1) |
-| hold, slice | met at every corner | +20.5 ps SS, +11.0 ps TT, +4.9 ps FF | signoff-slice-13 (47624d1) |
-| core clock, top | as above, with the slice's final view | setup +16.7 ps at SS; hold +5.0 ps at FF, +11.4 ps at TT, +18.0 ps at SS, passing in func, slices_off and shift | signoff-top-18 on r11 (47624d1) |
-| clock pair | 30 ps pin budget between `clk` and `axi_clk` | in every transfer (65 ps setup, 38 ps hold uncertainty), both directions; the `axi_clk` registers' mean 1.6 ps after `clk`'s at FF | signoff-top-18 (47624d1) |
-| flat timing | both levels with their parasitics, every mode, SS and FF | passes in func, slices_off and shift at SS and FF (func: setup +6.3 ps at SS, hold +1.3 ps at FF) | own checks on r11 (47624d1) |
+| core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | +6.3 ps at SS | signoff-slice-14 on r13 (slice of r11, 47624d1) |
+| hold, slice | met at every corner | +20.5 ps SS, +11.0 ps TT, +4.9 ps FF | signoff-slice-14 |
+| core clock, top | as above, with the slice's final view | setup +29.6 ps at SS; hold +5.0 ps at FF, +11.6 ps at TT, +19.9 ps at SS, passing in func, slices_off and shift | signoff-top-19 on r13 (638b109) |
+| clock pair | 30 ps pin budget between `clk` and `axi_clk` | in every transfer (65 ps setup, 38 ps hold uncertainty), both directions; the `axi_clk` registers' mean 2.2 ps after `clk`'s at FF | signoff-top-19 (638b109) |
+| flat timing | both levels with their parasitics, every mode, SS and FF | passes in func, slices_off and shift at SS and FF (func: setup +6.3 ps at SS, hold +4.9 ps at FF) | own checks on r13 (638b109) |
 | slice merge rate | one entry per cycle | **not met**: 0.538 entries a slice a cycle in the local reduce while every entry enters the heap (2,400 tile beats in 1,116 cycles; the heap replaces its root at most every other cycle) | top bench run test=workload (38f97f8) |
-| exchange step | at most 1,800 cycles | 1,670 cycles (`FIGURE exchange_cycles`) | signoff-slice-13 and signoff-top-18 (47624d1) |
-| bench | all runs pass at both levels | slice 15 of 15, top 16 of 16; gatesim 24 of 24 on each final netlist | signoff-slice-13 and signoff-top-18 (47624d1) |
-| coverage | 90% of lines and branches | slice 99.25% and 99.17%, top 99.38% and 98.86% | signoff-slice-13 and signoff-top-18 (47624d1) |
-| mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 16 of 20, top 27 of 30 and 16 of 20; survivors listed by the runs | signoff-slice-13 and signoff-top-18 (47624d1) |
-| slice size | 72,000 cells (planned) | 71,638 cells at synthesis | signoff-slice-13 (47624d1) |
-| top size | 19,000 cells (planned) | 19,242 cells at synthesis | signoff-top-18 (47624d1) |
-| utilization | 53% | slice 54.2% of its core, top 59.6% of the spine | plan targets on r11 (47624d1) |
-| outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square, die 365.58 x 341.01 um | signoff-slice-13 and signoff-top-18 (47624d1) |
-| M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) | plan targets on r11 (47624d1) |
-| SLVT share | at most 25% of cells | 0% at both levels | plan targets on r11 (47624d1) |
-| scan chains | no top chain longer than a slice chain | slice 4 of 3,016 flops; top 16 of 3,016 (the slices') and 2 of 2,134 with one lockup latch; all flushed | scan flush on r11 (47624d1) |
-| clock trees | slew at most 60 ps at typical | slice 36.9 ps, top 39.5 ps; port registers within 13.7 ps (slice), 26.1 ps (top, clk) and 45.9 ps (top, axi_clk) of their mean at SS | signoff-slice-13 and signoff-top-18 (47624d1) |
-| skew between the levels | 100 ps (plan) | 47.0 to 58.0 ps across the slice pins at SS, 31.4 to 46.2 ps at FF | plan targets on r11 (47624d1) |
-| IR drop, slice | 0.3% | 0.238% VDD, 0.235% VSS (heap SRAM nodes) | signoff-slice-13 (47624d1) |
-| IR drop, top | 2.1% from the bumps | **not met in sign-off**: `VDD` 1.29% at the top's cells; `VDD_SW` 3.12% and `VSS` 3.29% at the slice centre nodes (open, tool rows); grid-stage estimate at the slice pins 0.79% and 0.69% | signoff-top-18 (47624d1); record `runs/top-ir-bumps.rst` |
-| IR drop, both levels | 3% at 1.25 times the workload | **not met**: `VDD_SW` 4.20%, `VSS` 4.40% (at the slice centre nodes), `VDD` 1.61% | ir-sum on signoff-slice-13 and signoff-top-18 (47624d1) |
-| detailed routing | no marker | none at either level | signoff-slice-13 and signoff-top-18 (47624d1) |
-| LVS | clean | slice clean; top clean with the slices traced to their pins | signoff-slice-13 and signoff-top-18 (47624d1) |
-| DRC | clean | slice passes on 58 of 289 windows; top passes on 259 of 1,295 windows | signoff-slice-13 and signoff-top-18 (47624d1) |
-| acceptance | power cycle and BIST on the final netlists | power cycle passes (4,509 cycles, power-up case included) and its 6 bad netlists are caught; BIST passes and catches both stuck bits; hand-off UPF check 0 failed | r11 (47624d1) |
-| repeatability | equal databases from one commit | r11 and r11b equal at all 34 files (both levels, SPEF and GDS) | r11 and r11b (47624d1) |
-| sign-off | SIGNOFF PASS | slice SIGNOFF PASS (28 passed; `--release` 29 passed); top **SIGNOFF OPEN** (28 passed, ir open); top `--release` SIGNOFF FAIL on ir, and on levels because the top's RTL was edited in the checkout during that run | signoff-slice-13, release-slice-3, signoff-top-18, release-top-3 (47624d1) |
+| exchange step | at most 1,800 cycles | 1,670 cycles (`FIGURE exchange_cycles`) | signoff-slice-14 and signoff-top-19 |
+| bench | all runs pass at both levels | slice 15 of 15, top 16 of 16; gatesim 24 of 24 on each final netlist | signoff-slice-14 and signoff-top-19 |
+| coverage | 90% of lines and branches | slice 99.25% and 99.17%, top 99.38% and 98.86% | signoff-slice-14 and signoff-top-19 |
+| mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 16 of 20, top 27 of 30 and 16 of 20; survivors listed by the runs | signoff-slice-14 and signoff-top-19 |
+| slice size | 72,000 cells (planned) | 71,638 cells at synthesis | signoff-slice-14 |
+| top size | 19,000 cells (planned) | 19,372 cells at synthesis | signoff-top-19 (638b109) |
+| utilization | 53% | slice 54.2% of its core; top **60.1% of the spine**, over the plan's 60% (54.4% at the scan stage; the growth is listed by the check) | plan targets on r13 (638b109) |
+| outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square, die 365.58 x 341.01 um | signoff-slice-14 and signoff-top-19 |
+| M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) | plan targets on r13 |
+| SLVT share | at most 25% of cells | 0% at both levels | plan targets on r13 |
+| scan chains | no top chain longer than a slice chain | slice 4 of 3,016 flops; top 16 of 3,016 (the slices') and 2 of 2,134 with one lockup latch; all flushed | scan flush on r13 (638b109) |
+| clock trees | slew at most 60 ps at typical | slice 36.9 ps, top 33.1 ps; port registers within 13.7 ps (slice), 32.2 ps (top, clk) and 22.4 ps (top, axi_clk) of their mean at SS | signoff-slice-14 and signoff-top-19 |
+| skew between the levels | 100 ps (plan) | 41.3 to 44.5 ps across the slice pins at SS, 31.3 to 34.2 ps at FF | plan targets on r13 (638b109) |
+| IR drop, slice | 0.3% | 0.238% VDD, 0.235% VSS (heap SRAM nodes) | signoff-slice-14 |
+| IR drop, top | 2.1% from the bumps | **not met in sign-off**: `VDD` 1.21% at the top's cells; `VDD_SW` 3.12% and `VSS` 3.29% at the slice centre nodes (open, tool rows); grid-stage estimate at the slice pins 0.79% and 0.69% | signoff-top-19 (638b109); record `runs/top-ir-bumps.rst` |
+| IR drop, both levels | 3% at 1.25 times the workload | **not met**: `VDD_SW` 4.20%, `VSS` 4.40% (at the slice centre nodes), `VDD` 1.51% | ir-sum on signoff-slice-14 and signoff-top-19 (638b109) |
+| detailed routing | no marker | none at either level | signoff-slice-14 and signoff-top-19 |
+| LVS | clean | slice clean; top clean with the slices traced to their pins | signoff-slice-14 and signoff-top-19 |
+| DRC | clean | slice passes on 58 of 289 windows; top passes on 259 of 1,295 windows | signoff-slice-14 and signoff-top-19 |
+| acceptance | power cycle and BIST on the final netlists | power cycle passes (4,509 cycles, power-up case included) and its 6 bad netlists are caught; BIST passes and catches both stuck bits; hand-off UPF check 0 failed | r13 (638b109) |
+| repeatability | equal databases from one commit | not shown for r13 (no second build); release 1.1: r11 and r11b equal at all 34 files | r11 and r11b (47624d1) |
+| sign-off | SIGNOFF PASS | slice SIGNOFF PASS (28 passed; `--release` 29 passed); top **SIGNOFF OPEN** (28 passed, ir open) | signoff-slice-14, release-slice-4, signoff-top-19 |
 
 The runs are recorded in `runs/` and indexed in `runs/index.rst`; the
 sign-off figures are in `runs/signoff.csv`. Timing figures use the SRAMs'

@@ -113,6 +113,10 @@ Results
     flat timing PASS
     plan targets FAIL
     SCAN FLUSH PASS periyar_slice: 4 chains (0 to 3 of 3016 flops), 12064 scan flops and 0 lockup latches, each on one chain and flushed
+    SCAN FLUSH PASS periyar_top: 18 chains (0 to 15 of 3016 flops, 16 to 17 of 2135 flops), 52526 scan flops and 1 lockup latches, each on one chain and flushed
+    RESET X PASS periyar_top: 20 outputs known in every cycle from 4 to 208, reset released after cycle 8
+    RESET X PASS periyar_slice: 10 outputs known in every cycle from 4 to 108, reset released after cycle 8
+    RESET X PASS periyar_top: 20 outputs known in every cycle from 4 to 208, reset released after cycle 8
     ir sum: 2 failed
     POWER CYCLE PASS: 4509 cycles in 1114 s
     POWER CYCLE MUTANTS PASS: 6 of 6 bad netlists caught: clamp-early, clamp-late, clamp-close-late, clamp-open, isolation-open, clamp-sync-reset
@@ -121,6 +125,8 @@ Results
 
 The lines are, in order: signoff-slice-14, release-slice-4, signoff-top-19,
 then ``make flat-timing``, ``make plan-targets``, ``make scan-flush-slice``,
+``make scan-flush-top``, ``make reset-x``, ``make reset-x-slice``, ``make
+reset-x-netlist`` (the top's RTL, the slice's RTL, the top's netlist),
 ``make ir-sum``, and the acceptance runs (``make -j3 -k power-cycle
 power-cycle-mutants bist-netlist upf-check handoff``), whose ``handoff``
 wrote every view. The mutants' lines are cut to their names here; each
@@ -204,4 +210,6 @@ Not run
 - ``signoff run --release`` on the top of r13: it cannot pass while the
   IR rows are open.
 - The integration guide's figures (pin windows, clock insertion, scan
-  chains) were not renewed from r13.
+  chains) were not renewed from r13. The top's two chains hold 2,135 flops
+  each on r13 (2,134 on r11): the fix adds two registers, and the chains
+  are balanced over them.

@@ -77,7 +77,7 @@ release note's section "What stays open".
 | outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square, die 365.58 x 341.01 um | signoff-slice-14 and signoff-top-19 |
 | M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) | plan targets on r13 |
 | SLVT share | at most 25% of cells | 0% at both levels | plan targets on r13 |
-| scan chains | no top chain longer than a slice chain | slice 4 of 3,016 flops; top 16 of 3,016 (the slices') and 2 of 2,134 with one lockup latch; all flushed | scan flush on r13 (638b109) |
+| scan chains | no top chain longer than a slice chain | slice 4 of 3,016 flops; top 16 of 3,016 (the slices') and 2 of 2,135 with one lockup latch; all flushed | scan flush on r13 (638b109) |
 | clock trees | slew at most 60 ps at typical | slice 36.9 ps, top 33.1 ps; port registers within 13.7 ps (slice), 32.2 ps (top, clk) and 22.4 ps (top, axi_clk) of their mean at SS | signoff-slice-14 and signoff-top-19 |
 | skew between the levels | 100 ps (plan) | 41.3 to 44.5 ps across the slice pins at SS, 31.3 to 34.2 ps at FF | plan targets on r13 (638b109) |
 | IR drop, slice | 0.3% | 0.238% VDD, 0.235% VSS (heap SRAM nodes) | signoff-slice-14 |

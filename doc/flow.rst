@@ -427,24 +427,19 @@ delay chains as the first round trimmed them; only the last round writes
 (``ECO_REPEATER_ROUND``): the first round then places the repeaters,
 removes every signal wire and routes the whole level again, globally and
 in detail, and the trim of the delay chains and the repair of design
-rules, setup and hold begin in the second round, on those wires. At the
-top of commit a08792d, 510 repeaters on 258 nets stood up to 86 in one
-10 um square of the spine (61 in run r11), and the incremental global
-route of the changed nets had not ended after 60 minutes with the repair
-(1,098 nets) and 15 minutes without it (715 nets), each time inside
-FastRoute's maze route; the global route of the whole top takes about 80
-seconds.
-The detailed router moves wires that the ECO did not ask it
-to route: in the first round of run top-route-15 it routed 50 clock nets
+rules, setup and hold begin in the second round, on those wires: an
+incremental global route of the repeaters' nets did not end (record
+``layout-r13.rst``). The detailed router moves wires that the ECO did not
+ask it to route: in the first round of run top-route-15 it routed 50 clock nets
 again whose pins had not changed, and the capture clock of the ``axi_clk``
 registers came out up to 27 ps later at FF than the round's hold repair had
 seen (run record ``top-eco-rounds.rst``). The top runs four rounds with
 ``scan_en`` free, so that the scan paths between flops get their hold
 repair too: the repeaters' round and two repair rounds under the func
-constraints, the fourth under the shift mode's (``ECO_LAST_ROUND_SDC``), whose input budgets are timed from
-the mean clock arrival of all registers and which the func repair does not
-see. With all three repair rounds under func, one AXI input missed shift hold by
-2.8 ps at FF (run rebuild-f1). Repairing every mode in every round needs
+constraints, the fourth under the shift mode's (``ECO_LAST_ROUND_SDC``),
+whose input budgets are timed from the mean clock arrival of all registers
+and which the func repair does not see. With all three repair rounds under
+func, one AXI input missed shift hold by 2.8 ps at FF (run rebuild-f1). Repairing every mode in every round needs
 both modes in one timing session, and the timer of this OpenROAD crashed
 when the shift constraints were read beside the func ones (record
 ``top-eco-shift-round.rst``). The slice runs one round.

@@ -8,7 +8,9 @@
 # (run record of the slice ECO), and an incremental route of 1,000 to 2,800
 # nets did not converge there; this stage keeps the change small instead: a
 # repair that reaches its targets with few cells, every unchanged cell locked
-# while legalizing, and no change to any other net's wires or guides.
+# while legalizing, and no change to any other net's wires or guides. The
+# one exception is a level's repeaters' round (ECO_REPEATER_ROUND, below),
+# which repairs nothing and routes the whole level again.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/hold_margins.tcl
 source $::env(FLOW_DIR)/extraction.tcl
@@ -42,13 +44,8 @@ set mode_round [expr {$round == $rounds && $round > 1 && [info exists ::env(ECO_
 # A level can give the repeaters a round of their own (ECO_REPEATER_ROUND):
 # the first round then places the repeaters and routes the whole level
 # again, and the trim of the delay chains and the repair of design rules,
-# setup and hold begin in the second round, on those wires. At the top of
-# commit a08792d, 510 repeaters on 258 nets stood up to 86 in one 10 um
-# square of the spine (61 in r11). With them, the incremental global route
-# of the round's changed nets (1,098 with the repair, 715 without) had not
-# ended after 60 and 15 minutes, each time inside FastRoute's maze route,
-# where run r11's 786 nets had routed; the global route of the whole top
-# takes about 80 seconds.
+# setup and hold begin in the second round, on those wires. An incremental
+# global route of the repeaters' nets did not end (run record layout-r13).
 set repeater_round [expr {[info exists ::env(ECO_REPEATER_ROUND)] && $round == 1}]
 set first_repair_round [expr {[info exists ::env(ECO_REPEATER_ROUND)] ? 2 : 1}]
 if {$mode_round} {
@@ -213,7 +210,7 @@ proc trim_chain_head {label offset {property arrival_max_rise}} {
 # here by whole buffers on the routed arrivals, and axi_clk follows clk by
 # the same amount. The trimmed chain nets lose their wires, the level is
 # extracted once more without them, and they get placement estimates.
-# A later round leaves the chains as the first one trimmed them.
+# Only the first repair round trims; later rounds leave the chains so.
 set spef $out_dir/eco_routed$tag.spef
 if {[info exists ::env(SLICE_CLOCK_SS)] && $round == $first_repair_round} {
   set gates [block_gates $::env(BLACKBOXES)]

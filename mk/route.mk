@@ -8,14 +8,14 @@ ECO_ROUTE_ITERATIONS := 64
 # The ECO repairs slew and capacitance with these margins (percent of the
 # limits) and stops before routing when the repair touched more nets than
 # its limit: an incremental route of 1,000 to 2,800 nets from extracted wires
-# never converged (run record of the slice ECO); the top's own limit is
-# 1,000, below the 1,098 nets whose route did not end (flow/eco.tcl). Gates
+# never converged (run record of the slice ECO); the top's limit is 1,000,
+# below the 1,098 nets whose route did not end (run record layout-r13). Gates
 # on failing paths that drive wires longer than ECO_FAR_WIRE_UM are tried
 # nearer their loads, and loads farther than ECO_FAR_LOAD_UM from a driver
 # whose net stays over the slew limit get a buffer (flow/eco_moves.tcl).
 # That limit is the standard cells' own (default_max_transition in the
 # kit's Liberty).
-ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_UM=20 ECO_FAR_LOAD_UM=10 \
+ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_FAR_WIRE_UM=20 ECO_FAR_LOAD_UM=10 \
   ECO_SLEW_LIMIT_PS=320
 # At the top, far loads are also buffered on nets within 10% of the slew
 # limit: routed beside the ECO's new wires, such nets came out up to 9.3 ps
@@ -23,22 +23,22 @@ ECO_ENV := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_NET_LIMIT=3000 ECO_FAR_WIRE_
 # a repeater every 60 um at most: one BUFx4f drove 90 to 180 um to up to
 # 416.2 ps (run top-route-11), and a 190 um wire across a slice drove
 # tile_out_last[3]'s output buffer at 611.7 ps (run top-route-12). The top
-# runs three rounds, each on the routed wires of the one before it
+# runs four rounds, each on the routed wires of the one before it
 # (flow/eco.tcl): the route of a round moves wires that it was not asked to
 # (52 of the 313 clock nets in the first round of run top-route-15), so one
 # round left 38 hold endpoints at FF and 2 slew pins (run top-route-14), and
 # two left one slew pin and, in the shift mode only, 7 hold endpoints and 2
-# removal checks (run top-route-15). The first two rounds repair under the
-# functional constraints and the third under the shift mode's: its input
-# hold, timed from the mean of all registers, missed by 2.8 ps at FF on one
-# AXI input with the axi_clk tree balanced at FF and all three rounds under
-# func, the third of which had changed nothing (run rebuild-f1). The
-# repeaters have a round of their own before those three (ECO_REPEATER_ROUND),
-# which routes the whole top again: an incremental global route of their
-# nets did not end (flow/eco.tcl).
-slice_eco_env :=
-top_eco_env := ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_REPEATER_ROUND=1 ECO_ROUNDS=4 \
-  ECO_LAST_ROUND_SDC=constraints/periyar_top/shift.sdc ECO_NET_LIMIT=1000
+# removal checks (run top-route-15). The first round places the repeaters
+# and routes the whole top again (ECO_REPEATER_ROUND), since an incremental
+# global route of their nets did not end (run record layout-r13). The
+# second and third rounds repair under the functional constraints and the
+# fourth under the shift mode's: its input hold, timed from the mean of all
+# registers, missed by 2.8 ps at FF on one AXI input with the axi_clk tree
+# balanced at FF and all three rounds under func, the third of which had
+# changed nothing (run rebuild-f1).
+slice_eco_env := ECO_NET_LIMIT=3000
+top_eco_env := ECO_NET_LIMIT=1000 ECO_FAR_LOAD_SLEW_MARGIN=10 ECO_REPEATER_UM=60 ECO_REPEATER_ROUND=1 \
+  ECO_ROUNDS=4 ECO_LAST_ROUND_SDC=constraints/periyar_top/shift.sdc
 
 slice_views :=
 top_views := $(slice)/periyar_slice.lef $(slice)/periyar_slice_ss.lib $(slice)/periyar_slice_ff.lib \

@@ -203,6 +203,16 @@ rows::
 The rail maps ``runs/ir_sum_*.png`` and the top's layout picture
 ``runs/top_final.png`` were drawn again from r13.
 
+Later commits
+-------------
+
+The commit after 82ed104 changes only comments in ``flow/eco.tcl`` and
+moves ``ECO_NET_LIMIT`` from the shared ECO settings to each level's own
+(3,000 at the slice, 1,000 at the top, as before). No stage runs
+differently, but both levels' ECO stamps change, so ``make`` in r13's
+build folder would run both ECO stages again; r13's databases stay those
+of commit 638b109.
+
 Not run
 -------
 

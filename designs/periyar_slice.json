@@ -37,6 +37,7 @@
       "rtl/common/sram_256x128.sv",
       "rtl/top/axi_regs.sv",
       "rtl/top/job_control.sv",
+      "rtl/top/job_events.sv",
       "rtl/top/nic_exchange.sv",
       "rtl/top/periyar_top.sv",
       "rtl/top/power_sequencer.sv",

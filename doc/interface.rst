@@ -36,7 +36,11 @@ A reset of one domain alone does the following.
    ``nic_link_up`` falls, the slices are clamped and reset, and every heap
    valid bit is cleared. The AXI registers keep their contents. If a job was
    running, or a START that the engine would take had been accepted,
-   EVENTS.CORE_RESET is set. While the core reset is active the AXI
+   EVENTS.CORE_RESET is set. Each job reports exactly one of DONE, ABORTED
+   and CORE_RESET: a job or an abort that has ended before the reset's
+   first ``clk`` edge sets DONE or ABORTED, and one that the reset cuts
+   short sets CORE_RESET. An event or error whose cause came before that
+   edge reaches EVENTS or ERROR. While the core reset is active the AXI
    address and write-data ready outputs are held low, so no register access is
    accepted. A write or read accepted before the reset still gets its
    response. After release the power sequencer brings the slices up again
@@ -257,7 +261,22 @@ A START or BIST_START is judged against the state at the ``axi_clk`` edge
 after the one that accepts its write. A power-off request registered by then
 refuses it. A job counts as ended from the ``clk`` edge after every port has
 taken its last beat, and the slices count as on from one ``axi_clk`` edge
-before ``pm_off_ack`` falls.
+before ``pm_off_ack`` falls. An abort whose last cause is the abort beat
+counts as ended from the second ``clk`` edge after the edge that takes it.
+
+START or BIST_START and a core reset
+   A core reset that begins after the write's accept drops the command, which
+   is judged all the same. If the reset's first ``clk`` edge comes after the
+   judging edge, the command is judged on the state at that edge. If it comes
+   on or before it, the command is judged on the state that the reset's first
+   ``clk`` edge would have left without the reset, carried to the judging
+   edge: a job or BIST counts as running unless it ended at or before that
+   edge, the slices count as on if their power-on sequence reaches the point
+   where they count as on by the judging edge, and ``pm_off_req`` and K count
+   as registered at the judging edge. A START so judged that the engine would
+   take sets EVENTS.CORE_RESET; one that it would refuse sets its ERROR bits,
+   as without the reset. A BIST_START that would be taken is dropped without
+   an event, as is a BIST that a core reset cuts short.
 
 START while a job or BIST runs
    Ignored, ERROR.START_BUSY is set. A refused start sets every ERROR bit whose

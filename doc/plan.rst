@@ -637,7 +637,20 @@ Core reset alone
    the clamps are enabled, the slice reset is asserted and ``pm_off_ack`` is 1,
    so every slice loses its lists and its heap valid bits. The AXI registers
    keep their contents and EVENTS.CORE_RESET is set if a job was running or a
-   START that the engine would take had been accepted. The
+   START that the engine would take had been accepted. Commands, events and
+   errors pass between the AXI registers and the job control through
+   ``job_events``, whose flops only the AXI reset clears. It takes the
+   rising edge of each command, judges START and BIST_START, and holds each
+   event and error two ``clk`` cycles so that one ``axi_clk`` edge samples
+   it. A pulse raised before the core reset's first edge therefore still
+   reaches EVENTS or ERROR, and a job running at that edge, or a START taken
+   at it, becomes CORE_RESET. For a command whose judgment the reset
+   reaches first, ``job_events`` keeps what the job control and the power
+   sequencer would have held after the reset's first edge (no job or BIST
+   running, and the slices on one and two edges ahead) and judges on that
+   together with the registered ``pm_off_req`` and K. The job control's
+   step-length and BIST result registers have no reset, so a core reset
+   does not clear them while their write strobes are on the way. The
    AXI address and write-data ready outputs stay low until the release, and an
    access accepted before the reset completes its response. ``nic_link_up``
    is 0 during the core reset and rises 20 ``clk`` cycles after ``rst_n`` is
@@ -852,7 +865,14 @@ Run               Content                                                    Rev
                   follows, after a core reset once the sequencer has
                   powered the slices on. A core reset alone during the
                   return, with the slices then held off for 300 cycles,
-                  must quiet every output at once.
+                  must quiet every output at once. Core resets that meet
+                  a command or an end: 0 to 3 cycles after a START's
+                  accept (and with K = 0); after a START whose job before
+                  it ends at W - 1 or W; after a START accepted 4 or 2
+                  cycles before ``pm_off_ack`` falls; after a START that
+                  a ``pm_off_req`` registered at W or W + 2 refuses; and
+                  0 to 4 cycles after a return's final beat or an abort
+                  beat taken on either phase of ``axi_clk``.
 ``power``         A write and a read of CONFIG offered together, a           S1
                   power-off request during a job, register reads, byte
                   strobes, an unmapped address and refused starts while

@@ -412,6 +412,10 @@ def main():
         random_job(rng, 200, 2),
         # STARTs lost to a core reset in their first cycles, then a last job
         *[random_job(rng, 255, 0, span=400) for _ in range(5)],
+        # core resets that meet a job's end, an abort's end or a START's
+        # judgment: two jobs that end before a START, ten whose return ends
+        # before a reset, ten aborted in the return, then a last job
+        *[random_job(rng, 2 + position % 5, 0, span=200, density=0.3) for position in range(23)],
     ])
 
     rng = random.Random(8)

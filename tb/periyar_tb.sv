@@ -6,6 +6,9 @@ module periyar_tb;
   localparam int RX_CREDITS_PER_STEP = 512;
   localparam int BIST_CYCLES_MAX = 2620;
   localparam logic [11:0] UNMAPPED = 12'h100;
+  // an abort whose last cause is the abort beat counts as ended from the
+  // second clk edge after the edge that takes it
+  localparam int ABORT_END_CYCLES = 2;
 
   `include "bench_registers.svh"
   `include "bench_top.svh"
@@ -70,6 +73,11 @@ module periyar_tb;
   bit sink_ended_empty [4];
   int sink_taken [4];
   bit return_abort;
+  // port t holds the return's final beat, every beat, or a beat with
+  // tile_out_empty
+  bit hold_final [4];
+  bit hold_port [4];
+  bit hold_empty [4];
   int return_first_cycle;
   int local_first_cycle;
   int local_last_cycle;
@@ -179,7 +187,8 @@ module periyar_tb;
           source_offered[t] = source_sent[t];
         end
       end
-      tile_out_ready[t] = chance(tile_out_rate[t]);
+      tile_out_ready[t] = chance(tile_out_rate[t]) && !hold_port[t] && !(hold_empty[t] && tile_out_empty[t]) &&
+                          !(hold_final[t] && sink_taken[t] >= result_count - 1);
     end
 
     nic_tx_credit = nic_link_up && tx_credits < tx_credit_limit && chance(tx_credit_rate);
@@ -1069,16 +1078,21 @@ module periyar_tb;
     // (interface, "Clocks and resets"), read once the slices are on again.
     for (int delay = 0; delay <= 3; delay++)
       start_then_core_reset(delay, 1'b1, EVENT_CORE_RESET);
-    // A START that the job control would refuse (K of 0) reports nothing.
+    // A START that would be refused (K of 0) is judged all the same and sets
+    // its ERROR bit, not CORE_RESET (interface, "Commands and requests that
+    // meet").
     axi_write(CONFIG, 32'h0);
-    start_then_core_reset(1, 1'b0, 32'h0);
+    start_then_core_reset(1, 1'b0, EVENT_ERROR, ERROR_BAD_CONFIG);
     run_job();
+
+    test_reset_meets_end();
   endtask
 
   // a START, then a core reset between the edges delay and delay + 1 clk
   // cycles after the write's accept edge, held 3 cycles; with_job loads a
   // job for the tiles first, as for a START that is taken
-  task automatic start_then_core_reset(int delay, bit with_job, logic [31:0] expected);
+  task automatic start_then_core_reset(int delay, bit with_job, logic [31:0] expected,
+                                       logic [31:0] expected_error = 32'h0);
     logic [31:0] data;
     fork
       if (with_job)
@@ -1102,7 +1116,306 @@ module periyar_tb;
       fail($sformatf("EVENTS reads %08h after a core reset %0d cycles after a START's accept, expected %08h",
                      data, delay, expected));
     axi_write(EVENTS, data);
+    expect_register(ERROR, expected_error);
+    axi_write(ERROR, 32'h1FF);
+  endtask
+
+  // A core reset that meets a job's end, an abort's end or a START's
+  // judgment (interface, "rst_n alone" and "Commands and requests that
+  // meet"): each job reports exactly one of DONE, ABORTED and CORE_RESET, and
+  // each START is reported by the state it is judged on. Cycles are clk
+  // edges; W is the axi_clk edge that accepts a START's write, T the edge at
+  // which port 0 takes the return's final beat or the abort beat.
+  task automatic test_reset_meets_end();
+    int power_on_cycles;
+
+    set_rates(100, 100, 100, 100);
+    axi_write(IRQ_ENABLE, 32'h0);
+
+    // the job before a START ends at T = W - 1 or W; the START is taken at
+    // W + 2, and a core reset between W + 2 and W + 3 loses its job
+    start_at_job_end(-1);
+    start_at_job_end(0);
+
+    // a START while the slices come on, accepted 4 or 2 cycles before
+    // pm_off_ack falls, with a core reset 0, 1 or 2 cycles after W
+    measure_power_on(power_on_cycles);
+    for (int lead = 4; lead >= 2; lead -= 2)
+      for (int delay = 0; delay <= 2; delay++)
+        start_at_power_on(power_on_cycles, lead, delay);
+
+    // a START refused by a power-off request registered at W or W + 2, with
+    // a core reset 0 to 2 cycles after W: START_OFF, no CORE_RESET
+    for (int off_at = 0; off_at <= 2; off_at += 2)
+      for (int delay = 0; delay <= 2; delay++)
+        start_refused_by_off(off_at, delay);
+
+    // a core reset 0 to 4 cycles after the return's final beat, T on both
+    // phases of axi_clk: CORE_RESET for a reset before T + 1, DONE after
+    for (int phase = 0; phase <= 1; phase++)
+      for (int delay = 0; delay <= 4; delay++)
+        core_reset_after_return(phase == 1, delay);
+
+    // the same after an abort's end: ABORTED or CORE_RESET, never neither
+    for (int phase = 0; phase <= 1; phase++)
+      for (int delay = 0; delay <= 4; delay++)
+        core_reset_after_abort(phase == 1, delay);
+
+    axi_write(IRQ_ENABLE, 32'h3);
+    run_job();
+  endtask
+
+  // a quarter period after the clk edge counted as target; called a quarter
+  // period after an earlier edge, where the count has settled
+  task automatic go_to_cycle(int target);
+    if (cycle > target)
+      fail($sformatf("bench timing: cycle %0d already past %0d", cycle, target));
+    while (cycle < target) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  // the clk edge W of the next accepted write, seen from the edge W - 2 at
+  // which s_axi_awready rises; returns a quarter period after W - 2
+  task automatic wait_write_offer(output int accept_cycle);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      waited++;
+      if (waited > 400)
+        give_up("no write offered");
+    end while (!(s_axi_awready && s_axi_awvalid));
+    accept_cycle = cycle + 2;
+  endtask
+
+  // every port but 0 has taken the return's final beat, port 0 offers it
+  task automatic wait_final_beat_held();
+    int waited;
+    waited = 0;
+    while (!(sink_done[1] && sink_done[2] && sink_done[3] && tile_out_valid[0] === 1'b1 &&
+             sink_taken[0] == result_count - 1)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 30000)
+        give_up("the return never reached its final beat on port 0");
+    end
+  endtask
+
+  // read EVENTS and ERROR once the slices are on again after a core reset
+  task automatic expect_after_core_reset(logic [31:0] events_expected, logic [31:0] error_expected,
+                                         string what);
+    logic [31:0] data;
+    release_core_reset(2);
+    wait_power_on();
+    axi_read(EVENTS, data);
+    $display("core reset %s: EVENTS %08h", what, data);
+    if (data != events_expected)
+      fail($sformatf("EVENTS reads %08h after a core reset %s, expected %08h", data, what, events_expected));
+    axi_write(EVENTS, 32'h1F);
+    axi_read(ERROR, data);
+    if (data != error_expected)
+      fail($sformatf("ERROR reads %08h after a core reset %s, expected %08h", data, what, error_expected));
+    axi_write(ERROR, 32'h1FF);
+    hold_final[0] = 1'b0;
+    hold_port[0] = 1'b0;
+  endtask
+
+  task automatic start_at_job_end(int offset);
+    int accept_cycle;
+    int final_cycle;
+    hold_final[0] = 1'b1;
+    start_job();
+    wait_final_beat_held();
+    fork
+      axi_write(CONTROL, START);
+      begin
+        wait_write_offer(accept_cycle);
+        if (offset == 0) begin
+          @(posedge clk);
+          #(period_ns / 4.0);
+        end
+        hold_final[0] = 1'b0;
+        @(posedge clk);
+        #(period_ns / 4.0);
+        final_cycle = cycle;
+        if (!sink_done[0] || final_cycle != accept_cycle + offset)
+          fail($sformatf("bench timing: final beat at %0d, START accepted at %0d", final_cycle, accept_cycle));
+        go_to_cycle(accept_cycle + 2);
+        core_reset_now();
+      end
+    join
+    expect_after_core_reset(EVENT_DONE | EVENT_CORE_RESET, 32'h0,
+                            $sformatf("after a START with the job before it ending at W%0d", offset));
+  endtask
+
+  // cycles from the axi_clk edge that registers pm_off_req = 0 to the edge
+  // at which pm_off_ack falls
+  task automatic measure_power_on(output int cycles);
+    int registered;
+    pm_off_req = 1'b1;
+    wait_power_off();
+    wait_cycles(10);
+    @(posedge axi_clk);
+    #(period_ns / 4.0);
+    pm_off_req = 1'b0;
+    registered = cycle + 2;
+    while (pm_off_ack !== 1'b0) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    cycles = cycle - registered;
+    wait_power_on();
+  endtask
+
+  task automatic start_at_power_on(int power_on_cycles, int lead, int delay);
+    int registered;
+    int accept_cycle;
+    pm_off_req = 1'b1;
+    wait_power_off();
+    wait_cycles(10);
+    @(posedge axi_clk);
+    #(period_ns / 4.0);
+    pm_off_req = 1'b0;
+    registered = cycle + 2;
+    // the write is offered at the pins 4 cycles before its accept edge
+    go_to_cycle(registered + power_on_cycles - lead - 5);
+    fork
+      axi_write(CONTROL, START);
+      begin
+        wait_write_offer(accept_cycle);
+        if (accept_cycle != registered + power_on_cycles - lead)
+          fail($sformatf("bench timing: START accepted at %0d, pm_off_ack falls at %0d",
+                         accept_cycle, registered + power_on_cycles));
+        go_to_cycle(accept_cycle + delay);
+        core_reset_now();
+      end
+    join
+    expect_after_core_reset(EVENT_CORE_RESET, 32'h0,
+                            $sformatf("%0d cycles after a START accepted %0d cycles before the slices are on",
+                                      delay, lead));
+  endtask
+
+  task automatic start_refused_by_off(int off_at, int delay);
+    int accept_cycle;
+    fork
+      axi_write(CONTROL, START);
+      begin
+        wait_write_offer(accept_cycle);
+        for (int edge_cycle = accept_cycle - 2; edge_cycle <= accept_cycle + 2; edge_cycle++) begin
+          if (edge_cycle == accept_cycle + off_at - 2)
+            pm_off_req = 1'b1;
+          if (edge_cycle == accept_cycle + delay) begin
+            core_reset_now();
+            break;
+          end
+          @(posedge clk);
+          #(period_ns / 4.0);
+        end
+      end
+    join
+    expect_after_core_reset(EVENT_ERROR, ERROR_START_OFF,
+                            $sformatf("%0d cycles after a START with pm_off_req registered at W + %0d",
+                                      delay, off_at));
+  endtask
+
+  // port 0 takes the beat it holds at the next clk edge that is, or is not,
+  // an axi_clk edge; returns a quarter period after that edge T
+  task automatic release_port_0(bit on_axi_edge, output int final_cycle);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    if ((axi_clk === 1'b0) != on_axi_edge) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    hold_final[0] = 1'b0;
+    hold_port[0] = 1'b0;
+    hold_empty[0] = 1'b0;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    final_cycle = cycle;
+    if ((axi_clk === 1'b1) != on_axi_edge)
+      fail("bench timing: port 0 took its beat on the wrong phase");
+  endtask
+
+  task automatic core_reset_after_return(bit on_axi_edge, int delay);
+    int final_cycle;
+    hold_final[0] = 1'b1;
+    start_job();
+    wait_final_beat_held();
+    release_port_0(on_axi_edge, final_cycle);
+    if (!sink_done[0])
+      fail("bench timing: port 0 did not take the final beat");
+    go_to_cycle(final_cycle + delay);
+    core_reset_now();
+    expect_after_core_reset(delay == 0 ? EVENT_CORE_RESET : EVENT_DONE, 32'h0,
+                            $sformatf("%0d cycles after the return's final beat (T %s an axi_clk edge)",
+                                      delay, on_axi_edge ? "on" : "off"));
+  endtask
+
+  task automatic core_reset_after_abort(bit on_axi_edge, int delay);
+    int final_cycle;
+    int waited;
+    logic [31:0] data;
+    start_job();
+    waited = 0;
+    while (sink_taken[1] < 1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 30000)
+        give_up("the return never began");
+    end
+    hold_port[0] = 1'b1;
+    return_abort = 1'b1;
+    abort_issued = 1'b1;
+    axi_write(CONTROL, ABORT);
+    // once the abort has taken effect, port 0 takes the beat it holds and
+    // then holds the abort beat
+    waited = 0;
+    while (nic_link_up !== 1'b0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100)
+        give_up("nic_link_up did not fall after the ABORT");
+    end
+    hold_empty[0] = 1'b1;
+    hold_port[0] = 1'b0;
+    // every other port takes its abort beat, and the link comes up again
+    waited = 0;
+    while (!(sink_ended_empty[1] && sink_ended_empty[2] && sink_ended_empty[3] && nic_link_up === 1'b1 &&
+             tile_out_valid[0] === 1'b1 && tile_out_empty[0] === 1'b1)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 30000)
+        give_up($sformatf("the abort beats never came (ports 1 to 3 ended empty %b%b%b, taken %0d %0d of %0d, link %b, port 0 valid %b empty %b)",
+                          sink_ended_empty[1], sink_ended_empty[2], sink_ended_empty[3], sink_taken[0], sink_taken[1],
+                          result_count, nic_link_up, tile_out_valid[0], tile_out_empty[0]));
+    end
+    release_port_0(on_axi_edge, final_cycle);
+    if (!sink_ended_empty[0])
+      fail("bench timing: port 0 did not take the abort beat");
+    go_to_cycle(final_cycle + delay);
+    core_reset_now();
+    release_core_reset(2);
+    wait_power_on();
+    axi_read(EVENTS, data);
+    $display("abort's end at T, core reset between T + %0d and T + %0d (T %s an axi_clk edge): EVENTS %08h",
+             delay, delay + 1, on_axi_edge ? "on" : "off", data);
+    if (data != EVENT_ABORTED && data != EVENT_CORE_RESET)
+      fail($sformatf("EVENTS reads %08h after a core reset %0d cycles after an abort's end, expected %08h or %08h",
+                     data, delay, EVENT_ABORTED, EVENT_CORE_RESET));
+    if (delay >= ABORT_END_CYCLES && data != EVENT_ABORTED)
+      fail($sformatf("EVENTS reads %08h after a core reset %0d cycles after an abort's end, expected %08h",
+                     data, delay, EVENT_ABORTED));
+    if (delay < ABORT_END_CYCLES && data != EVENT_CORE_RESET)
+      fail($sformatf("EVENTS reads %08h after a core reset %0d cycles after an abort's end, expected %08h",
+                     data, delay, EVENT_CORE_RESET));
+    axi_write(EVENTS, 32'h1F);
     expect_register(ERROR, 32'h0);
+    return_abort = 1'b0;
+    abort_issued = 1'b0;
   endtask
 
   // a write and a read of one register offered together, the write data late

@@ -32,7 +32,6 @@ module axi_regs (
 
   input  logic        job_busy,
   input  logic        bist_busy,
-  input  logic        start_allowed,
   input  logic        slices_off,
   input  logic        link_up,
   input  logic [3:0]  phase,
@@ -40,6 +39,7 @@ module axi_regs (
   input  logic        done_event,
   input  logic        aborted_event,
   input  logic        bist_done_event,
+  input  logic        core_reset_event,
   input  logic [8:0]  error_event,
   input  logic        step_cycles_write,
   input  logic [11:0] step_cycles,
@@ -86,10 +86,6 @@ module axi_regs (
   logic [8:0]  errors;
   logic [11:0] step_cycles_q;
   logic [41:0] bist_fail_q;
-  logic        job_seen;
-  logic        allowed_seen;
-  logic        start_live;
-  logic        core_reset_event;
   logic [4:0]  event_set;
   logic [4:0]  event_clear;
   logic [8:0]  error_clear;
@@ -196,7 +192,6 @@ module axi_regs (
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       start_command <= 1'b0;
-      start_live <= 1'b0;
       abort_command <= 1'b0;
       bist_command <= 1'b0;
       config_k <= 8'd255;
@@ -204,13 +199,10 @@ module axi_regs (
       irq_enable <= 5'd0;
     end else begin
       start_command <= 1'b0;
-      start_live <= 1'b0;
       abort_command <= 1'b0;
       bist_command <= 1'b0;
       if (write_accepted && (awaddr_q == ADDRESS_CONTROL) && wstrb_q[0]) begin
         start_command <= wdata_q[0];
-        // a START that the job control would take (see core_reset_event)
-        start_live <= wdata_q[0] && !wdata_q[1] && allowed_seen;
         abort_command <= wdata_q[1];
         bist_command <= wdata_q[2];
       end
@@ -224,26 +216,6 @@ module axi_regs (
         irq_enable <= wdata_q[4:0];
     end
   end
-
-  // A job running when the core reset hits is reported, and so is a START
-  // accepted before it that the job control would have taken: the START
-  // reaches the job control one axi_clk edge after its write's accept, and
-  // the job runs from the clk edge after that, so a core reset in between
-  // would drop it unseen. The job control's own start_allowed, held from
-  // before the reset, says whether it would have been taken; an ABORT in the
-  // same write makes it no start.
-  always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
-      job_seen <= 1'b0;
-      allowed_seen <= 1'b0;
-    end else begin
-      job_seen <= core_rst_n & job_busy;
-      if (core_rst_n)
-        allowed_seen <= start_allowed;
-    end
-  end
-
-  assign core_reset_event = !core_rst_n && (job_seen || job_busy || start_live);
 
   // sticky events and errors, a new event wins over its clear
   assign write_events = write_accepted && (awaddr_q == ADDRESS_EVENTS);

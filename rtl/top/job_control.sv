@@ -2,35 +2,31 @@ module job_control (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        start_command,
-  input  logic        abort_command,
-  input  logic        bist_command,
+  input  logic        start_accept,
+  input  logic        abort_request,
+  input  logic        bist_accept,
   input  logic [7:0]  config_k,
   input  logic [3:0]  config_steps,
 
-  input  logic        off_request,
-  input  logic        slices_ready,
   output logic        engine_idle,
-  output logic        start_allowed,
+  output logic        engine_free_next,
 
   output logic        job_busy,
   output logic        bist_busy,
   output logic [3:0]  phase,
   output logic [3:0]  status_step,
-  output logic        done_event,
-  output logic        aborted_event,
-  output logic        bist_done_event,
-  output logic [8:0]  error_event,
-  output logic        step_cycles_write,
+  output logic        done_pulse,
+  output logic        aborted_pulse,
+  output logic        bist_done_pulse,
+  output logic        step_cycles_update,
   output logic [11:0] step_cycles,
-  output logic        bist_result_write,
+  output logic        bist_result_update,
   output logic [41:0] bist_fail,
 
   output logic        accept,
   output logic        discard,
   output logic        job_start,
   input  logic [3:0]  tile_ended,
-  input  logic [3:0]  order_error,
 
   output logic        merge_start,
   output logic        merge_abort,
@@ -47,8 +43,6 @@ module job_control (
   input  logic        rx_done,
   output logic        peer_start,
   input  logic        peer_done,
-  input  logic        rx_step_error,
-  input  logic        rx_overflow_error,
 
   output logic        cmd_valid,
   output logic [1:0]  cmd_op,
@@ -87,13 +81,6 @@ module job_control (
 
   phase_t      state;
 
-  logic        start_command_q;
-  logic        abort_command_q;
-  logic        bist_command_q;
-  logic        start_request;
-  logic        abort_request;
-  logic        bist_request;
-
   logic [3:0]  slice_busy_q;
   logic [3:0]  slice_done_q;
   logic [3:0]  slice_bist_busy_q;
@@ -114,51 +101,20 @@ module job_control (
   logic        return_finished;
   logic [4:0]  link_wait;
 
-  logic        start_refused_busy;
-  logic        start_refused_off;
-  logic        start_refused_config;
-  logic        start_accept;
-  logic        bist_refused_busy;
-  logic        bist_refused_off;
-  logic        bist_accept;
   logic        abort_accept;
+  logic        abort_finished;
+  logic        job_ends;
+  logic        job_busy_next;
+  logic        bist_finished;
+  logic        bist_busy_next;
 
   logic        timer_start;
   logic        timer_running;
   logic [1:0]  transmit_age;
   logic [11:0] timer_count;
-  logic        step_cycles_update;
+  logic        step_end;
 
   logic [4:0]  bist_done_seen;
-  logic        bist_result_update;
-
-  logic        done_pulse;
-  logic        aborted_pulse;
-  logic        bist_done_pulse;
-  logic        done_pulse_q;
-  logic        aborted_pulse_q;
-  logic        bist_done_pulse_q;
-  logic        step_cycles_update_q;
-  logic        bist_result_update_q;
-  logic [8:0]  error_pulse;
-  logic [8:0]  error_pulse_q;
-
-  // commands arrive as axi_clk cycles, so take their rising edge
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_command_q <= 1'b0;
-      abort_command_q <= 1'b0;
-      bist_command_q <= 1'b0;
-    end else begin
-      start_command_q <= start_command;
-      abort_command_q <= abort_command;
-      bist_command_q <= bist_command;
-    end
-  end
-
-  assign start_request = start_command & ~start_command_q;
-  assign abort_request = abort_command & ~abort_command_q;
-  assign bist_request = bist_command & ~bist_command_q;
 
   // slice status lands in flops after the clamps
   always_ff @(posedge clk) begin
@@ -177,22 +133,9 @@ module job_control (
     end
   end
 
-  // admission
+  // admission; job_events judges START and BIST_START on this state
   assign job_busy = (state != PHASE_IDLE);
   assign engine_idle = !job_busy && !bist_busy;
-
-  // the state in which a START is taken; axi_regs holds it through a core
-  // reset to report a START that the reset dropped
-  assign start_allowed = !job_busy && !bist_busy && slices_ready && !off_request && (config_k != 8'd0);
-  assign start_refused_busy = start_request && !abort_request && (job_busy || bist_busy);
-  assign start_refused_off = start_request && !abort_request && (!slices_ready || off_request);
-  assign start_refused_config = start_request && !abort_request && (config_k == 8'd0);
-  assign start_accept = start_request && !abort_request && start_allowed;
-
-  // a start in the same command wins, so the bist start counts as busy
-  assign bist_refused_busy = bist_request && (job_busy || bist_busy || start_accept);
-  assign bist_refused_off = bist_request && (!slices_ready || off_request);
-  assign bist_accept = bist_request && !bist_refused_busy && !bist_refused_off;
 
   // an abort that meets the end of the return is too late to change the list
   assign abort_accept = abort_request && job_busy && (state != PHASE_ABORT) &&
@@ -205,6 +148,16 @@ module job_control (
   assign return_finished = (merge_done || merge_done_seen) && slices_finished;
   assign timer_start = (state == PHASE_SEND) && (tx_done || tx_done_seen) && (rx_done || rx_done_seen) &&
                        !(tx_done_seen && rx_done_seen);
+  assign abort_finished = link_enable && (&tile_ended) && !merge_abort_pending && (slice_busy_q == 4'd0);
+
+  // whether a job or BIST runs after this edge, for a START that a core
+  // reset reaches before its judgment
+  assign job_ends = !abort_accept && (((state == PHASE_RETURN) && return_finished) ||
+                                      ((state == PHASE_ABORT) && abort_finished));
+  assign job_busy_next = start_accept || (job_busy && !job_ends);
+  assign bist_finished = bist_busy && (&bist_done_seen) && !top_bist_busy && (slice_bist_busy_q == 4'd0);
+  assign bist_busy_next = bist_accept || (bist_busy && !bist_finished);
+  assign engine_free_next = !job_busy_next && !bist_busy_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,7 +303,7 @@ module job_control (
           PHASE_ABORT: begin
             if (merge_done)
               merge_abort_pending <= 1'b0;
-            if (link_enable && (&tile_ended) && !merge_abort_pending && (slice_busy_q == 4'd0)) begin
+            if (abort_finished) begin
               state <= PHASE_IDLE;
               discard <= 1'b0;
               return_select <= 1'b0;
@@ -393,19 +346,17 @@ module job_control (
   end
 
   // longest step, from the later of the two last beats at the pins to the next first beat
+  assign step_end = !start_accept && !abort_accept && !timer_start && timer_running &&
+                    (tx_first_beat || merge_first_beat);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer_running <= 1'b0;
       timer_count <= 12'd0;
-      step_cycles <= 12'd0;
       step_cycles_update <= 1'b0;
     end else begin
-      step_cycles_update <= 1'b0;
-      if (start_accept) begin
-        timer_running <= 1'b0;
-        step_cycles <= 12'd0;
-        step_cycles_update <= 1'b1;
-      end else if (abort_accept) begin
+      step_cycles_update <= start_accept || step_end;
+      if (start_accept || abort_accept || step_end) begin
         timer_running <= 1'b0;
       end else if (timer_start) begin
         timer_running <= 1'b1;
@@ -413,17 +364,20 @@ module job_control (
           timer_count <= {10'd0, transmit_age} + 12'd1;
         else
           timer_count <= 12'd1;
-      end else if (timer_running) begin
-        if (tx_first_beat || merge_first_beat) begin
-          timer_running <= 1'b0;
-          if (timer_count > step_cycles)
-            step_cycles <= timer_count;
-          step_cycles_update <= 1'b1;
-        end else if (timer_count != 12'hfff) begin
-          timer_count <= timer_count + 12'd1;
-        end
+      end else if (timer_running && (timer_count != 12'hfff)) begin
+        timer_count <= timer_count + 12'd1;
       end
     end
+  end
+
+  // The results are not cleared by a reset: the AXI registers take them only
+  // with their write strobes, which follow a job's start or a BIST's end, and
+  // a core reset must not clear them while a strobe is on its way.
+  always_ff @(posedge clk) begin
+    if (start_accept)
+      step_cycles <= 12'd0;
+    else if (step_end && (timer_count > step_cycles))
+      step_cycles <= timer_count;
   end
 
   // bist of all memories
@@ -433,7 +387,6 @@ module job_control (
       bist_done_seen <= 5'd0;
       slice_bist_start <= 1'b0;
       top_bist_start <= 1'b0;
-      bist_fail <= 42'd0;
       bist_result_update <= 1'b0;
       bist_done_pulse <= 1'b0;
     end else begin
@@ -448,9 +401,8 @@ module job_control (
         top_bist_start <= 1'b1;
       end else if (bist_busy) begin
         bist_done_seen <= bist_done_seen | {top_bist_done, slice_bist_done_q};
-        if ((&bist_done_seen) && !top_bist_busy && (slice_bist_busy_q == 4'd0)) begin
+        if (bist_finished) begin
           bist_busy <= 1'b0;
-          bist_fail <= {top_bist_fail, slice_bist_fail_q};
           bist_result_update <= 1'b1;
           bist_done_pulse <= 1'b1;
         end
@@ -458,38 +410,10 @@ module job_control (
     end
   end
 
-  // events held two cycles so that exactly one axi_clk edge samples them
-  assign error_pulse = {start_refused_config, start_refused_busy | bist_refused_busy,
-                        start_refused_off | bist_refused_off, rx_overflow_error, rx_step_error, order_error};
-
+  // the BIST's result, kept like the step length above
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_pulse_q <= 1'b0;
-      aborted_pulse_q <= 1'b0;
-      bist_done_pulse_q <= 1'b0;
-      step_cycles_update_q <= 1'b0;
-      bist_result_update_q <= 1'b0;
-      error_pulse_q <= 9'd0;
-      done_event <= 1'b0;
-      aborted_event <= 1'b0;
-      bist_done_event <= 1'b0;
-      step_cycles_write <= 1'b0;
-      bist_result_write <= 1'b0;
-      error_event <= 9'd0;
-    end else begin
-      done_pulse_q <= done_pulse;
-      aborted_pulse_q <= aborted_pulse;
-      bist_done_pulse_q <= bist_done_pulse;
-      step_cycles_update_q <= step_cycles_update;
-      bist_result_update_q <= bist_result_update;
-      error_pulse_q <= error_pulse;
-      done_event <= done_pulse | done_pulse_q;
-      aborted_event <= aborted_pulse | aborted_pulse_q;
-      bist_done_event <= bist_done_pulse | bist_done_pulse_q;
-      step_cycles_write <= step_cycles_update | step_cycles_update_q;
-      bist_result_write <= bist_result_update | bist_result_update_q;
-      error_event <= error_pulse | error_pulse_q;
-    end
+    if (bist_finished)
+      bist_fail <= {top_bist_fail, slice_bist_fail_q};
   end
 
 endmodule

@@ -76,7 +76,16 @@ module periyar_top (
   logic          done_event;
   logic          aborted_event;
   logic          bist_done_event;
+  logic          core_reset_event;
   logic [8:0]    error_event;
+  logic          start_accept;
+  logic          abort_request;
+  logic          bist_accept;
+  logic          done_pulse;
+  logic          aborted_pulse;
+  logic          bist_done_pulse;
+  logic          step_cycles_update;
+  logic          bist_result_update;
   logic          step_cycles_write;
   logic [11:0]   step_cycles;
   logic          bist_result_write;
@@ -84,8 +93,10 @@ module periyar_top (
 
   logic          off_request;
   logic          engine_idle;
-  logic          start_allowed;
+  logic          engine_free_next;
   logic          slices_ready;
+  logic          slices_ready_next;
+  logic          slices_open_next;
   logic          clamp_enable;
   logic          slice_reset_n;
   logic          clock_enable;
@@ -234,7 +245,6 @@ module periyar_top (
     .config_steps(config_steps),
     .job_busy(job_busy),
     .bist_busy(bist_busy),
-    .start_allowed(start_allowed),
     .slices_off(pm_off_ack),
     .link_up(nic_link_up),
     .phase(phase),
@@ -242,6 +252,7 @@ module periyar_top (
     .done_event(done_event),
     .aborted_event(aborted_event),
     .bist_done_event(bist_done_event),
+    .core_reset_event(core_reset_event),
     .error_event(error_event),
     .step_cycles_write(step_cycles_write),
     .step_cycles(step_cycles),
@@ -249,35 +260,67 @@ module periyar_top (
     .bist_fail(bist_fail)
   );
 
-  job_control u_job_control (
+  // command judgment and events, cleared by the AXI reset alone
+  job_events u_job_events (
     .clk(clk),
-    .rst_n(clk_rst_n),
+    .rst_n(axi_clk_rst_n),
+    .core_rst_n(clk_rst_n),
     .start_command(start_command),
     .abort_command(abort_command),
     .bist_command(bist_command),
     .config_k(config_k),
-    .config_steps(config_steps),
     .off_request(off_request),
+    .job_busy(job_busy),
+    .bist_busy(bist_busy),
+    .engine_free_next(engine_free_next),
     .slices_ready(slices_ready),
+    .slices_ready_next(slices_ready_next),
+    .slices_open_next(slices_open_next),
+    .start_accept(start_accept),
+    .abort_request(abort_request),
+    .bist_accept(bist_accept),
+    .done_pulse(done_pulse),
+    .aborted_pulse(aborted_pulse),
+    .bist_done_pulse(bist_done_pulse),
+    .step_cycles_update(step_cycles_update),
+    .bist_result_update(bist_result_update),
+    .order_error(order_error),
+    .rx_step_error(rx_step_error),
+    .rx_overflow_error(rx_overflow_error),
+    .done_event(done_event),
+    .aborted_event(aborted_event),
+    .bist_done_event(bist_done_event),
+    .core_reset_event(core_reset_event),
+    .error_event(error_event),
+    .step_cycles_write(step_cycles_write),
+    .bist_result_write(bist_result_write)
+  );
+
+  job_control u_job_control (
+    .clk(clk),
+    .rst_n(clk_rst_n),
+    .start_accept(start_accept),
+    .abort_request(abort_request),
+    .bist_accept(bist_accept),
+    .config_k(config_k),
+    .config_steps(config_steps),
     .engine_idle(engine_idle),
-    .start_allowed(start_allowed),
+    .engine_free_next(engine_free_next),
     .job_busy(job_busy),
     .bist_busy(bist_busy),
     .phase(phase),
     .status_step(status_step),
-    .done_event(done_event),
-    .aborted_event(aborted_event),
-    .bist_done_event(bist_done_event),
-    .error_event(error_event),
-    .step_cycles_write(step_cycles_write),
+    .done_pulse(done_pulse),
+    .aborted_pulse(aborted_pulse),
+    .bist_done_pulse(bist_done_pulse),
+    .step_cycles_update(step_cycles_update),
     .step_cycles(step_cycles),
-    .bist_result_write(bist_result_write),
+    .bist_result_update(bist_result_update),
     .bist_fail(bist_fail),
     .accept(accept),
     .discard(discard),
     .job_start(job_start),
     .tile_ended(tile_ended),
-    .order_error(order_error),
     .merge_start(merge_start),
     .merge_abort(merge_abort),
     .merge_done(merge_done),
@@ -292,8 +335,6 @@ module periyar_top (
     .rx_done(rx_done),
     .peer_start(peer_start),
     .peer_done(peer_done),
-    .rx_step_error(rx_step_error),
-    .rx_overflow_error(rx_overflow_error),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
     .cmd_k(cmd_k),
@@ -318,6 +359,8 @@ module periyar_top (
     .engine_idle(engine_idle),
     .off_request(off_request),
     .slices_ready(slices_ready),
+    .slices_ready_next(slices_ready_next),
+    .slices_open_next(slices_open_next),
     .clamp_enable(clamp_enable),
     .slice_reset_n(slice_reset_n),
     .clock_enable(clock_enable)

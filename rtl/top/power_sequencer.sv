@@ -7,6 +7,8 @@ module power_sequencer (
   input  logic engine_idle,
   output logic off_request,
   output logic slices_ready,
+  output logic slices_ready_next,
+  output logic slices_open_next,
   output logic clamp_enable,
   output logic slice_reset_n,
   output logic clock_enable
@@ -75,6 +77,11 @@ module power_sequencer (
     endcase
   end
 
+  // the slices' state one edge ahead, for a START that a core reset reaches
+  // before its judgment
+  assign slices_ready_next = (next_state == STATE_ON);
+  assign slices_open_next = (next_state == STATE_OPEN);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_OFF;
@@ -90,7 +97,7 @@ module power_sequencer (
         count <= 4'd0;
       else if (state == STATE_WAKE || state == STATE_HALT)
         count <= count + 4'd1;
-      slices_ready <= (next_state == STATE_ON);
+      slices_ready <= slices_ready_next;
       clamp_enable <= (next_state != STATE_OPEN) && (next_state != STATE_ON);
       slice_reset_n <= (next_state == STATE_ON) || (next_state == STATE_CLAMP);
       clock_enable <= (next_state != STATE_OFF);

@@ -122,9 +122,7 @@ net ``slice_clamp_enable``, which the RTL keeps by name through synthesis)
 in the spine row beside its pin
 (``flow/periyar_top/isolation.tcl``), because synthesis merged the four
 slices' clamps behind logic that the always-on cells share, and the net
-between pin and gate is kept from repair. The gates stand side by side and
-are fixed there, so they are kept from repair too: sized up, one overlaps
-its neighbour, which detailed placement cannot move. Tile ports take the quarters of
+between pin and gate is kept from repair. Tile ports take the quarters of
 the south edge, NIC ports the north edge and control ports the middle
 channel on the east edge.
 

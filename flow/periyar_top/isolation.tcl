@@ -123,9 +123,6 @@ foreach slice [$block getInsts] {
     $gate setOrient $orient
     $gate setLocation $x $low
     $gate setPlacementStatus FIRM
-    # The gates stand side by side at the pins and stay there, so a repair
-    # that sized one up would overlap its neighbour: they keep their size.
-    $gate setDoNotTouch 1
     $net setDoNotTouch 1
     incr isolated
   }

@@ -284,3 +284,29 @@ its ``bist_fail`` bits after a BIST, and after a core reset the slices hold
 their mid-job outputs behind the clamps until the power-on reset, as the
 counts above show. The reason that holds is the one given here, that no top
 unit reads a slice output while the clamps are closed.
+
+Top survivor of the command judgment (run function-top-r14)
+------------------------------------------------------------
+
+``signoff run --only design,bench,coverage,mutants`` on the top at commit
+6c4e2f0, which adds ``job_events``, caught 26 of 30 over all modules and 16
+of 20 in control logic. The bars are 26 and 14. One survivor is new:
+``job_events.sv:89``, the AXI reset of ``abort_command_q`` lost (the flop
+keeps following ``abort_command`` through an AXI reset). The other
+survivors are the ones named above: ``rank_compare.sv:25`` twice,
+``merge_leaf.sv:127``, ``power_sequencer.sv:103`` (the clock-enable term,
+``:96`` before the sequencer gained its two next-state outputs),
+``topk_heap.sv:474``, ``topk_heap.sv:397`` and ``memory_bist.sv:62``.
+
+It was worked out from the RTL and not run on a copy. The mutant and the
+original differ only while the AXI reset is active and ``abort_command`` is
+1, that is, when an AXI reset asserts in the two ``clk`` cycles after the
+``axi_clk`` edge that performs an ABORT. In the first of those cycles both
+see the rising edge and judge the ABORT alike. In the second the original
+sees a second rising edge, because its flop is held at 0, and the mutant
+does not. That second request is never accepted: after an accepted first
+one the job control is in its abort phase, and an ABORT refused in the
+first cycle (no job, or the return's last beat already on its way) is
+refused in the second for the same reason, since nothing else can start or
+end a job between the two. So no port shows it, and no bench case was
+added. It stays a survivor.

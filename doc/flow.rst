@@ -122,7 +122,10 @@ net ``slice_clamp_enable``, which the RTL keeps by name through synthesis)
 in the spine row beside its pin
 (``flow/periyar_top/isolation.tcl``), because synthesis merged the four
 slices' clamps behind logic that the always-on cells share, and the net
-between pin and gate is kept from repair. Tile ports take the quarters of
+between pin and gate is kept from repair. The gates are fixed for global
+placement and are placed cells from the port stage on, so that
+legalization can shift a gate that a repair sizes up, or its neighbour:
+they stand side by side. Tile ports take the quarters of
 the south edge, NIC ports the north edge and control ports the middle
 channel on the east edge.
 

@@ -2,8 +2,9 @@
 # Synthesis merged the four slices' clamps behind the output multiplexers, so
 # always-on cells took slice outputs ahead of any clamp and would float with
 # the switched rail off. Every slice output pin therefore gets an AND gate of
-# its own with the clamps' pass term (see below), fixed
-# in the first free site of the spine row beside the pin. The net between pin
+# its own with the clamps' pass term (see below), fixed for global placement
+# in the first free site of the spine row beside the pin (the port stage
+# unfixes it, flow/periyar_top/ports.tcl). The net between pin
 # and gate is kept from repair buffers. The merged clamps stay behind these
 # gates and change nothing.
 set block [ord::get_db_block]

@@ -9,6 +9,25 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# isolation gates
+# The gates at the slice pins were fixed for global placement, which would
+# have pulled them from their pins (see the grid stage). From here on they
+# are placed cells: the gates stand side by side, and a repair that sizes one
+# up leaves legalization to shift it or its neighbour. Fixed, they overlapped
+# after the tree stage's setup repair sized iso_slice2_out_valid up at commit
+# 6c4e2f0 (DPL-0033).
+set unfixed 0
+foreach inst [$block getInsts] {
+  if {[string match iso_slice* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr unfixed
+  }
+}
+puts "isolation gates placed, no longer fixed: $unfixed"
+if {$unfixed == 0} {
+  error "no fixed isolation gate found"
+}
+
 # port buffers at their pins
 # The port registers stay in the spine. Moved to their pins in a trial, they
 # took their scan and clock wires into the channels, and global routing

@@ -125,6 +125,78 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers at their pins: $moved, without a port buffer: [llength $skipped] ([join $skipped { }])"
 
+# output registers at the spine's end nearest their pin
+# An output port's register feeds its pin through at most a few buffers and
+# inverters, and the budget outside leaves that path about half a cycle.
+# Global placement weighs the register's pin net no more than its scan and
+# control nets, and at commit 6c4e2f0 it put the registers of
+# tile_out_last[3:0] and tile_out_empty[3:0], whose pins are on the south
+# edge, at y 275 to 280 um between the NIC's registers that their scan chain
+# runs through: the path to the pin crossed the die and came out of the
+# detailed route 115 ps short at SS. A register more than register_reach_um
+# from the spine's end on its pin's side is moved there, along the spine, with the buffers and inverters between it and its
+# port buffer; legalization below finds their sites, and the repair buffers
+# the register's other nets.
+set register_reach_um 60
+set reach [expr {$register_reach_um * [$block getDbUnitsPerMicron]}]
+set pulled 0
+set farthest 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffer [port_buffer $bterm]
+  if {$buffer eq ""} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  if {[$pin yMin] <= [$core yMin]} {
+    set target $south_row
+  } elseif {[$pin yMax] >= [$core yMax]} {
+    set target $north_row
+  } else {
+    continue
+  }
+  # back from the port buffer through single-load buffers and inverters
+  set chain {}
+  set register ""
+  set inst $buffer
+  while {$register eq ""} {
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      break
+    }
+    set previous [$driver getInst]
+    if {[$previous findITerm CLK] ne "NULL"} {
+      set register $previous
+    } elseif {[regexp {^(BUF|INV)x} [[$previous getMaster] getName]] &&
+              [llength [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 1} {
+      lappend chain $previous
+      set inst $previous
+    } else {
+      break
+    }
+  }
+  if {$register eq "" || [$register getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$register getLocation] rx ry
+  set distance [expr {abs($ry - $target)}]
+  if {$distance <= $reach} {
+    continue
+  }
+  foreach cell [concat [list $register] $chain] {
+    $cell setLocation [lindex [$cell getLocation] 0] $target
+  }
+  set farthest [expr {max($farthest, $distance)}]
+  incr pulled
+}
+puts "output registers moved to the spine's end on their pin's side: $pulled, farthest [expr {$farthest / [$block getDbUnitsPerMicron]}] um"
+
 # test_mode
 # The functional SDC holds test_mode at 0, so buffer_ports passes over it and
 # the slices' clock gates hung on the bare pin (1.2 ns of slew). It gets a

@@ -134,9 +134,10 @@ puts "port buffers at their pins: $moved, without a port buffer: [llength $skipp
 # edge, at y 275 to 280 um between the NIC's registers that their scan chain
 # runs through: the path to the pin crossed the die and came out of the
 # detailed route 115 ps short at SS. A register more than register_reach_um
-# from the spine's end on its pin's side is moved there, along the spine, with the buffers and inverters between it and its
-# port buffer; legalization below finds their sites, and the repair buffers
-# the register's other nets.
+# from the spine's end on its pin's side is moved there, along the spine,
+# with the buffers and inverters between it and its port buffer;
+# legalization below finds their sites, and the repair buffers the
+# register's other nets.
 set register_reach_um 60
 set reach [expr {$register_reach_um * [$block getDbUnitsPerMicron]}]
 set pulled 0

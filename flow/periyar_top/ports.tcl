@@ -158,7 +158,8 @@ foreach bterm [$block getBTerms] {
   } else {
     continue
   }
-  # back from the port buffer through single-load buffers and inverters
+  # back from the port buffer through buffers and inverters; where one of
+  # them also drives other loads, those get the longer wire
   set chain {}
   set register ""
   set inst $buffer
@@ -174,8 +175,7 @@ foreach bterm [$block getBTerms] {
     set previous [$driver getInst]
     if {[$previous findITerm CLK] ne "NULL"} {
       set register $previous
-    } elseif {[regexp {^(BUF|INV)x} [[$previous getMaster] getName]] &&
-              [llength [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 1} {
+    } elseif {[regexp {^(BUF|INV)x} [[$previous getMaster] getName]]} {
       lappend chain $previous
       set inst $previous
     } else {

@@ -205,9 +205,7 @@ first legalization. Before that repair, an output register on the south or
 north edge that global placement left more than 60 um from the spine's end
 on its pin's side moves there along the spine, with the buffers and
 inverters back to its port buffer: global placement weighs the register's
-pin net no more than its scan and control nets. The isolation gates at the
-slice pins, fixed for global placement, become placed cells at this point,
-so that legalization can shift a gate that a repair sizes up.
+pin net no more than its scan and control nets.
 Timing is reported at SS with ideal clocks, 35 ps of setup uncertainty and the
 SDC's derates.
 

@@ -440,15 +440,13 @@ incremental global route of the repeaters' nets did not end (record
 ask it to route: in the first round of run top-route-15 it routed 50 clock nets
 again whose pins had not changed, and the capture clock of the ``axi_clk``
 registers came out up to 27 ps later at FF than the round's hold repair had
-seen (run record ``top-eco-rounds.rst``). The top runs five rounds with
+seen (run record ``top-eco-rounds.rst``). The top runs four rounds with
 ``scan_en`` free, so that the scan paths between flops get their hold
-repair too: the repeaters' round and three repair rounds under the func
-constraints, the fifth under the shift mode's (``ECO_LAST_ROUND_SDC``),
+repair too: the repeaters' round and two repair rounds under the func
+constraints, the fourth under the shift mode's (``ECO_LAST_ROUND_SDC``),
 whose input budgets are timed from the mean clock arrival of all registers
-and which the func repair does not see. With every repair round under
-func, one AXI input missed shift hold by 2.8 ps at FF (run rebuild-f1); two
-func rounds left 8.5 ps of setup at SS after their routes (record
-``layout-r14.rst``). Repairing every mode in every round needs
+and which the func repair does not see. With all three repair rounds under
+func, one AXI input missed shift hold by 2.8 ps at FF (run rebuild-f1). Repairing every mode in every round needs
 both modes in one timing session, and the timer of this OpenROAD crashed
 when the shift constraints were read beside the func ones (record
 ``top-eco-shift-round.rst``). The slice runs one round.
@@ -460,7 +458,7 @@ These were found by reading the flow and its runs, and are listed, not
 mended.
 
 - Each ECO round's OpenROAD session keeps its database loaded while the
-  next round runs as its child session, so the top's five rounds hold five
+  next round runs as its child session, so the top's four rounds hold four
   databases at the end (about 6 GB each). In run r13, beside a second
   build and other runs, the kernel's out-of-memory killer ended the first
   round's session while the fourth ran (record ``layout-r13.rst``).

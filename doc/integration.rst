@@ -20,12 +20,14 @@ centre nodes (section "Supplies and bumps", and the release note's section
 "What stays open"). Every figure
 below names the run it comes from; figures of earlier runs are marked so.
 
-The head's top (commit 638b109) carries an RTL fix that release 1.1 does
-not have (EVENTS.CORE_RESET for a START accepted just before a core
-reset) and is laid out in run r13 (record ``runs/layout-r13.rst``), with
-the slice of release 1.1; it is not a release. Its pin windows, clock
-insertion and scan figures were not renewed here and differ from r11's
-(clock insertion of ``clk`` at SS 487.2 ps against 505.8 ps).
+The head's top carries RTL fixes that release 1.1 does not have
+(EVENTS.CORE_RESET and the other events around a core reset, commits
+38f97f8 to 4c9e0c9 and 6c4e2f0) and is laid out in run r14 (record
+``runs/layout-r14.rst``), with the slice of release 1.1; it is not a
+release, and its top misses setup at SS by 8.5 ps (sign-off run
+signoff-top-20). Its pin windows, clock insertion and scan figures were
+not renewed here and differ from r11's (clock insertion of ``clk`` at SS
+487.3 ps against 505.8 ps; top chains of 2,136 and 2,137 flops).
 
 Views
 -----
@@ -83,8 +85,8 @@ tools do not have that procedure, so they must take the port timing from the
 models or set the budgets under Port budgets against their own latency.
 
 The views of release 1.1 were written from the databases of run r11
-(commit 47624d1), at commit d452056. ``make handoff`` at commit 638b109
-wrote them from run r13.
+(commit 47624d1), at commit d452056. ``make handoff`` at commit 28f0b3a
+wrote them from run r14.
 
 Outline and pins
 ----------------

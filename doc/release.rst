@@ -133,23 +133,27 @@ What stays open
 This is the one list of open items; the README and the integration guide
 point here.
 
-- Commits 38f97f8, a79ec49 and 4c9e0c9, after release 1.1, change the top's
-  RTL so that a core reset in the first cycles after a START's accept sets
-  EVENTS.CORE_RESET. The top of release 1.1 does not have the fix. Run r13
-  lays it out (commit 638b109, record ``runs/layout-r13.rst``): slice
-  SIGNOFF PASS (signoff-slice-14, ``--release`` release-slice-4), top
-  SIGNOFF OPEN on the same IR rows as release 1.1 (signoff-top-19). No
-  release has been made from r13: the top's ``--release`` cannot pass
-  while the IR rows are open, no second build of r13 shows that it
-  repeats, and the integration guide's pin windows, clock insertion and
-  scan figures still describe run r11.
-- The top of run r13 fills 60.1% of the spine, over the plan's 50 to 60%,
-  so the own check of the plan targets fails (59.6% in release 1.1). It
-  stands in ``signoff/pending``.
-
-- The top of release 1.1 is not signed off, nor is that of run r13. Fed
-  at the bumps, sign-off's IR reads 3.12% on ``VDD_SW`` and 3.29% on
-  ``VSS`` against 2.1% (runs signoff-top-18 and signoff-top-19, sign-off
+- After release 1.1 the top's RTL changed twice for events lost to a core
+  reset: commits 38f97f8, a79ec49 and 4c9e0c9 (a START in the first cycles
+  after its accept; laid out in run r13, commit 638b109), and commit
+  6c4e2f0, which passes commands, events and errors through ``job_events``
+  (a START judged on the state that the reset's first edge would have
+  left, and DONE or ABORTED raised before the reset). The top of release
+  1.1 has neither. Run r14 lays out 6c4e2f0 (record
+  ``runs/layout-r14.rst``): slice SIGNOFF PASS (signoff-slice-15), top
+  **SIGNOFF FAIL** on setup at SS (signoff-top-20): -8.5 ps in func and
+  slices_off, 22 endpoints, from ``u_return_merge.port_valid[3]`` through
+  the load enable of the tile output data registers; the ECO's last func
+  round ended there, and an added func round stopped in the resizer
+  (RSZ-0074). The pending rows ``periyar_top:slack:setup/func/SS`` and
+  ``periyar_top:slack:setup/slices_off/SS`` were written after that run.
+  No release has been made from r13 or r14, and the integration guide's
+  pin windows, clock insertion and scan figures still describe run r11.
+- The top of run r13 filled 60.1% of the spine, over the plan's 50 to 60%
+  (59.6% in release 1.1); run r14 fills 59.8%, and the plan targets pass.
+- The top of release 1.1 is not signed off, nor are those of runs r13 and
+  r14. Fed at the bumps, sign-off's IR reads 3.12% on ``VDD_SW`` and 3.29%
+  on ``VSS`` against 2.1% (runs signoff-top-18 to signoff-top-20, sign-off
   1.6d), at the one node at each slice's centre
   on which the tool puts the slice's whole current. The grid stage's
   bump-fed estimate gives 0.79% and 0.69% at the slice pins and 1.91% at
@@ -158,7 +162,7 @@ point here.
   faults of the tool, so ``signoff run --release`` cannot pass at the top.
 - The IR sum of both levels fails on the same centre-node figures:
   ``VDD_SW`` 4.20% and ``VSS`` 4.40% at 1.25 times the workload against 3%
-  (``VDD`` 1.61% on r11 and 1.51% on r13, ``VSS`` at the top's cells
+  (``VDD`` 1.61% on r11, 1.51% on r13 and 1.65% on r14, ``VSS`` at the top's cells
   2.44%). It has no figure of
   the top at the slice pins to read; it stands in ``signoff/pending``.
 - A slice merges about half an entry a cycle while entries enter its heap
@@ -172,7 +176,7 @@ point here.
   and the third). Both modes in one session crashed this
   OpenROAD's timer (record ``runs/top-eco-shift-round.rst``).
 - Flat func hold at FF was +1.3 ps in release 1.1, 3.6 ps less than the
-  slice's own +4.9 ps, and is +4.9 ps on run r13; the slice's hold margin
+  slice's own +4.9 ps, and is +4.9 ps on runs r13 and r14; the slice's hold margin
   is thin across the boundary.
 - Every timing, power and IR figure through an SRAM rests on the SRAMs'
   typical-only views with a 10% derate, and is an estimate. The GDS holds
@@ -181,6 +185,8 @@ point here.
   slice, 259 of 1,295 on the top); the other windows were not checked.
 - Mutants that survive the sign-off's mutant check are listed by its runs
   (7 at each level in signoff-slice-13 and signoff-top-18, and again in
-  signoff-slice-14 and signoff-top-19); none was removed.
+  signoff-slice-14 and signoff-top-19; 7 and 8 in signoff-slice-15 and
+  signoff-top-20, the top's new one worked out in ``runs/mutants.rst``);
+  none was removed.
 - The flow's known weaknesses are listed in the document "Periyar-SAR
   physical flow", section "Known weaknesses".

@@ -349,4 +349,24 @@ signoff-top-19         638b109      top         SIGNOFF OPEN, 28 passed, open ir
 own-r13                638b109      both        flat timing, scan flush, four-state reset pass; plan        layout-r13.rst
                                                 targets fail on the spine's utilization (60.1%); IR sum
                                                 fails (4.20%, 4.40%)
+signoff-slice-15       6c4e2f0      slice       SIGNOFF PASS, 28 passed, with --record, on run r14 (the     layout-r14.rst
+                                                slice of r11); runs/signoff.csv unchanged
+function-top-r14       6c4e2f0      top         --only design,bench,coverage,mutants: bench 16 of 16,       mutants.rst
+                                                mutants 26 of 30 and 16 of 20 (one new survivor)
+function-slice-r14     6c4e2f0      slice       --only design,bench,coverage,mutants: bench 15 of 15,       layout-r14.rst
+                                                mutants 27 of 30 and 16 of 20
+bench-oldrtl-r14       6c4e2f0      top         --only design,bench with the RTL of 158a8cf: bench 15 of    layout-r14.rst
+                                                16, run test=reset fails (stops at 20 failures)
+r14                    28f0b3a      top         RTL of 6c4e2f0; an earlier start stopped in the tree        layout-r14.rst
+                                                stage (DPL-0033), one in placement (RSZ-3006), one in
+                                                its ECO at -179.0 ps; routed, ECO in four rounds, its
+                                                fourth run by hand: setup -8.53 ps, hold +5.09 ps
+signoff-top-20         28f0b3a      top         SIGNOFF FAIL, 26 passed, with --record (run r14): slack     layout-r14.rst
+                                                (setup -8.5 ps SS, func and slices_off), routing (rule
+                                                session killed for memory), ir open (tool rows)
+top-routing-r14        28f0b3a      top         --only routing with its own --out on run r14: 6 of 6        layout-r14.rst
+own-r14                28f0b3a      both        flat timing fails (setup -8.5 ps SS, func and               layout-r14.rst
+                                                slices_off); plan targets pass (spine 59.8%); scan
+                                                flush, four-state reset pass; IR sum fails (4.20%,
+                                                4.40%)
 =====================  ===========  ==========  ==========================================================  ==============

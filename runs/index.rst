@@ -369,4 +369,6 @@ own-r14                28f0b3a      both        flat timing fails (setup -8.5 ps
                                                 slices_off); plan targets pass (spine 59.8%); scan
                                                 flush, four-state reset pass; IR sum fails (4.20%,
                                                 4.40%)
+slack-pending-r14      1b3ccfb      top         --only slack on run r14 with the two pending slack rows:    layout-r14.rst
+                                                OPEN, both rows read as open
 =====================  ===========  ==========  ==========================================================  ==============

@@ -171,7 +171,8 @@ same databases.
 
 The slack check fails on ``setup/func/SS`` and ``setup/slices_off/SS``:
 -8.5 ps, 22 of 10,773 endpoints, 112.3 ps in all. Both items were written
-to ``signoff/pending`` after the run, with the figure. The IR check is open
+to ``signoff/pending`` after the run, with the figure; ``--only slack``
+at commit 1b3ccfb (run slack-pending-r14) reads both as open. The IR check is open
 on its two tool rows with r13's figures (``VDD_SW`` 3.12% at
 ``u_slice_2``, ``VSS`` 3.29% at ``u_slice_1``). The IR sum reads
 ``VDD_SW`` 4.20%, ``VSS`` 4.40% and ``VDD`` 1.65%.

@@ -36,7 +36,7 @@ unless the row names another run.
   at SS misses by **8.5 ps** in func and slices_off: 22 endpoints, from
   `u_return_merge.port_valid[3]` through the load enable of the tile output
   data registers. The ECO's last func round ended there, and an added func
-  round stopped in the resizer (RSZ-0074). Both rows now stand in
+  round stopped in the resizer (RSZ-0074). Both slack items now stand in
   `signoff/pending`, written after the run. The IR check stays open on its
   two tool rows as in r13: 3.12% on `VDD_SW` and 3.29% on `VSS` against
   the top's 2.1% share, at the node at each slice's centre on which the
@@ -44,7 +44,8 @@ unless the row names another run.
   estimate at the slice pins gives 0.79% and 0.69%. The own IR sum fails
   on the same figures.
 - Flat timing fails on the same setup paths (-8.5 ps at SS in func and
-  slices_off); hold passes in every mode.
+  slices_off; row `flat-timing` in `signoff/pending`); hold passes in every
+  mode.
 - The plan targets pass: the spine's utilization is 59.8% (60.1% in r13).
 - The other own checks pass: the scan flush of both levels and four-state
   reset; and the acceptance runs: power cycle with its power-up case,
@@ -68,8 +69,8 @@ one place, the release note's section "What stays open".
 | core clock, slice | 850 MHz (1.176 ns), setup at SS 0.63 V 100 C | +6.3 ps at SS | signoff-slice-15 on r14 (slice of r11, 47624d1) |
 | hold, slice | met at every corner | +20.5 ps SS, +11.0 ps TT, +4.9 ps FF | signoff-slice-15 |
 | core clock, top | as above, with the slice's final view | **not met**: setup **-8.5 ps at SS** in func and slices_off (22 endpoints, 112.3 ps in all, from `u_return_merge.port_valid[3]` to the tile output data registers); hold +5.1 ps at FF, +10.1 ps at TT, +17.2 ps at SS, passing in every mode | signoff-top-20 on r14 (layout 28f0b3a) |
-| clock pair | 30 ps pin budget between `clk` and `axi_clk` | in every transfer (65 ps setup, 38 ps hold uncertainty), both directions; the `axi_clk` registers' mean 0.6 ps before `clk`'s at FF | signoff-top-20 and plan targets on r14 |
-| flat timing | both levels with their parasitics, every mode, SS and FF | **fails** on the same setup paths: func and slices_off -8.5 ps at SS; shift and every mode at FF pass; hold passes everywhere (func +4.9 ps at FF) | own checks on r14 |
+| clock pair | 30 ps pin budget between `clk` and `axi_clk` | in every transfer (65 ps setup, 38 ps hold uncertainty), both directions; the `axi_clk` registers' mean 0.6 ps before `clk`'s at FF | signoff-top-20 and plan targets on r14 (28f0b3a) |
+| flat timing | both levels with their parasitics, every mode, SS and FF | **fails** on the same setup paths: func and slices_off -8.5 ps at SS; shift and every mode at FF pass; hold passes everywhere (func +4.9 ps at FF) | own checks on r14 (28f0b3a) |
 | slice merge rate | one entry per cycle | **not met**: 0.538 entries a slice a cycle in the local reduce while every entry enters the heap (2,400 tile beats in 1,116 cycles; the heap replaces its root at most every other cycle) | top bench run test=workload (38f97f8) |
 | exchange step | at most 1,800 cycles | 1,670 cycles (`FIGURE exchange_cycles`) | signoff-slice-15 and signoff-top-20 |
 | bench | all runs pass at both levels | slice 15 of 15, top 16 of 16; gatesim 24 of 24 on each final netlist | signoff-slice-15 and signoff-top-20 |
@@ -77,20 +78,20 @@ one place, the release note's section "What stays open".
 | mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 16 of 20, top 26 of 30 and 16 of 20; survivors listed by the runs and in `runs/mutants.rst` | signoff-slice-15 and signoff-top-20 |
 | slice size | 72,000 cells (planned) | 71,638 cells at synthesis | signoff-slice-15 |
 | top size | 19,000 cells (planned) | 19,361 cells at synthesis | signoff-top-20 (6c4e2f0) |
-| utilization | 53% | slice 54.2% of its core; top 59.8% of the spine (54.2% at the scan stage; the growth is listed by the check) | plan targets on r14 |
+| utilization | 53% | slice 54.2% of its core; top 59.8% of the spine (54.2% at the scan stage; the growth is listed by the check) | plan targets on r14 (28f0b3a) |
 | outlines | 25,722 um2 and 124,667 um2 | slice 160.38 um square, die 365.58 x 341.01 um | signoff-slice-15 and signoff-top-20 |
-| M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) | plan targets on r14 |
-| SLVT share | at most 25% of cells | 0% at both levels | plan targets on r14 |
-| scan chains | no top chain longer than a slice chain | slice 4 of 3,016 flops; top 16 of 3,016 (the slices'), 1 of 2,136 and 1 of 2,137 with one lockup latch; all flushed | scan flush on r14 |
+| M6 tracks over the slice | a third free | 836 of 2,506 legal tracks free (33.4%) | plan targets on r14 (28f0b3a) |
+| SLVT share | at most 25% of cells | 0% at both levels | plan targets on r14 (28f0b3a) |
+| scan chains | no top chain longer than a slice chain | slice 4 of 3,016 flops; top 16 of 3,016 (the slices'), 1 of 2,136 and 1 of 2,137 with one lockup latch; all flushed | scan flush on r14 (28f0b3a) |
 | clock trees | slew at most 60 ps at typical | slice 36.9 ps, top 46.6 ps; port registers within 13.7 ps (slice), 32.5 ps (top, clk) and 49.6 ps (top, axi_clk) of their mean at SS | signoff-slice-15 and signoff-top-20 |
-| skew between the levels | 100 ps (plan) | 54.2 to 75.5 ps across the slice pins at SS, 36.9 to 51.6 ps at FF | plan targets on r14 |
+| skew between the levels | 100 ps (plan) | 54.2 to 75.5 ps across the slice pins at SS, 36.9 to 51.6 ps at FF | plan targets on r14 (28f0b3a) |
 | IR drop, slice | 0.3% | 0.238% VDD, 0.235% VSS (heap SRAM nodes) | signoff-slice-15 |
 | IR drop, top | 2.1% from the bumps | **not met in sign-off**: `VDD_SW` 3.12% and `VSS` 3.29% at the slice centre nodes (open, tool rows); grid-stage estimate at the slice pins 0.79% and 0.69% | signoff-top-20; record `runs/top-ir-bumps.rst` |
 | IR drop, both levels | 3% at 1.25 times the workload | **not met**: `VDD_SW` 4.20%, `VSS` 4.40% (at the slice centre nodes), `VDD` 1.65% | ir-sum on signoff-slice-15 and signoff-top-20 |
 | detailed routing | no marker | none at either level (the top's router check in run top-routing-r14, since in signoff-top-20 its session was killed for memory) | signoff-slice-15 and top-routing-r14 |
 | LVS | clean | slice clean; top clean with the slices traced to their pins | signoff-slice-15 and signoff-top-20 |
 | DRC | clean | slice passes on 58 of 289 windows; top passes on 259 of 1,295 windows | signoff-slice-15 and signoff-top-20 |
-| acceptance | power cycle and BIST on the final netlists | power cycle passes (4,509 cycles, power-up case included) and its 6 bad netlists are caught; BIST passes and catches both stuck bits; hand-off UPF check 0 failed | r14 |
+| acceptance | power cycle and BIST on the final netlists | power cycle passes (4,509 cycles, power-up case included) and its 6 bad netlists are caught; BIST passes and catches both stuck bits; hand-off UPF check 0 failed | r14 (28f0b3a) |
 | repeatability | equal databases from one commit | not shown for r14 (no second build); the slice's ECO gave r11's `9_eco.odb` again; release 1.1: r11 and r11b equal at all 34 files | r14; r11 and r11b (47624d1) |
 | sign-off | SIGNOFF PASS | slice SIGNOFF PASS (28 passed); top **SIGNOFF FAIL** (26 passed; slack failed, routing killed for memory and passed alone, ir open) | signoff-slice-15, signoff-top-20, top-routing-r14 |
 
